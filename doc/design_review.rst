@@ -1,0 +1,192 @@
+Jura-JRE design review
+======================
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the requirements and the plan. They worked ordinary traffic, limits,
+errors, mode changes and budgets through it, and reported only faults that they
+could show with a failing case. Each finding was fixed in the plan unless the
+fix column gives the reason for none. A second reading of the fixed plan found
+the three R2 rows.
+
+The covering runs are named as in the specification, section Test plan: the
+testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
+``jre_apply_pipe``, and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - Over 64 sequential pages the apply tail of the last page weighs too
+       much. 32,512 records in at least 16,518 cycles is 1968 records per
+       kcycle, and about 1963 once buffer stalls stretch the tail, below 1975
+       on hardware that keeps up.
+     - The figure is measured over at least 256 pages, to the stamp of the last
+       record applied (about 1979).
+     - ``workload``
+   * - DR-2
+     - serious
+     - The random window opened behind a full staging backlog, so the measured
+       records had waited behind about 3,800 older ones. The figure read about
+       415 per kcycle for a design that applies 0.6 records per cycle.
+     - The figure is the rate of CNT_RECORDS between two counter snapshots,
+       the first after 24,576 records.
+     - ``random``
+   * - DR-3
+     - serious
+     - Nothing cleared the tag array. Gate-level simulation starts the SRAMs at
+       all ones, so every set held two valid dirty ways, and the first miss to
+       each set wrote 32'hFFFFFFFF over table entries.
+     - After reset and at the end of every flush each bank writes zero tag
+       words to its 256 sets. ``tready`` stays low until every bank is ready.
+     - gate-level runs from random and all-ones starts, and the bench's check
+       that no write falls outside the lines of the accepted pages
+   * - DR-4
+     - serious
+     - A record stalled in A2 with the buffer full left the next record's SRAM
+       read unused. The fakeram drives X when not enabled, so that record
+       compared unknown or stale tags about 100 cycles later.
+     - A record enters A1 only with a buffer entry reserved for it. Nothing
+       stalls after A1.
+     - ``jre_apply_pipe``, and ``random`` with CNT_BUFFER_FULL above zero
+   * - DR-5
+     - serious
+     - Staging writes win over the A0 read. Two back-to-back beats carrying
+       records for an idle bank pushed its first write from edge 8 to edge 10.
+     - The first records of the oldest unresolved page are held in flops, so
+       A1 starts at edge 5 and the write is at edge 7.
+     - ``latency`` with colliding records of the next page
+   * - DR-6
+     - serious
+     - A reset of one domain left its outside peers mid-handshake. Responses
+       to writes from before a core reset arrived after it and broke the
+       outstanding counts, an accepted AW paired with a later W, and the
+       pass-through lost credits.
+     - Each reset is also the reset of its interfaces' peers (ARESETn of
+       ``s_axis_`` and ``m_axi_``, of ``s_axil_``, and the pass-through link
+       reset). The bench's models reset with it.
+     - ``reset_alone``
+   * - DR-7
+     - serious
+     - A control reset alone set TABLE_BASE to zero under a running replay,
+       and a core reset alone left AXI4-Lite accepting reads of logic in reset.
+     - The engine copies its configuration at START and ignores the control
+       side while that is in reset. The AXI4-Lite readies are low while the
+       core is in reset.
+     - ``reset_alone``
+   * - DR-8
+     - serious
+     - A 508-record page all in bank 0 takes about 1,667 cycles to apply while
+       later pages with no bank-0 records stream in. Bank 0's page-boundary
+       queue overflowed and a drop verdict hit the wrong page.
+     - Page-boundary entries have their own credit counter in the dispatcher.
+     - ``single_bank``, ``jre_messages``
+   * - DR-9
+     - serious
+     - Records applied and cycles were to be counted on ``clk_ctl``, which sees
+       half of the core edges, and a one-cycle control command lasts two core
+       cycles, so the core acted on it twice.
+     - The event counters count on ``clk_core`` and are read as one snapshot.
+       A ``clk_ctl`` toggle flop gives the core the control phase.
+     - ``regs``, and the counter cross-check against the records sent in
+       ``workload`` and ``random``
+   * - DR-10
+     - moderate
+     - The kit's fakeram model ORs a write into the old word, so a reused
+       staging slot or a replaced tag read wrong in any simulation that used
+       it.
+     - The project keeps an overwriting model of ``fakeram_256x64`` and names
+       it as the macro's model at both levels.
+     - ``workload`` and ``random``, which reuse every slot and replace tags
+       many times, and the four-state simulation
+   * - DR-11
+     - moderate
+     - "A later page is never applied before an earlier one" is false across
+       banks with different backlogs, so a bench or model built on it fails on
+       correct hardware.
+     - The ordering rule is per LPN, as the specification states it in
+       section Ordering per LPN.
+     - ``jre_messages``, and the bench's table check in every run
+   * - DR-12
+     - moderate
+     - At the end of replay, beats of the next page that were accepted before
+       ``tready`` fell stayed staged with no page end and no verdict. The bank
+       never went idle, or applied them in the next replay.
+     - The dispatcher closes the open page and every unresolved page is
+       dropped.
+     - ``torn``, where every bad page is followed by beats of another page and
+       then by a second replay
+   * - DR-13
+     - moderate
+     - Fewer than 7 coalescing-buffer entries miss both throughput bounds with
+       the 96-cycle DRAM response (6 entries give about 460 random records
+       per kcycle).
+     - ``COALESCE_ENTRIES`` takes the value nearest 20,000 cells per bank among
+       those that meet both bounds.
+     - trial synthesis run record, ``workload``, ``random``
+   * - DR-14
+     - moderate
+     - No ASAP7 scan flop has a reset, so the reset synchronizers cannot be
+       scan flops. Gated flops missed the reset, and a port handshake completed
+       on the edge after the reset was asserted.
+     - The synchronizers use DFFASRHQNx1 with a ``test_mode`` bypass and stay
+       off the chains. Clock-gate enables are forced on in reset, and port
+       handshakes are gated by the synchronized reset itself.
+     - ``reset_alone``, ``reset_together``, the scan shift simulation and the
+       sign-off crossing check
+   * - DR-15
+     - moderate
+     - About 376 west pins had only the spine's 24 um to reach the logic,
+       because only M7 is free to the top over a bank.
+     - Plain 12 um channels run along the west and east edges, and the banks'
+       scan ports move to the north and south edges beside each bank.
+     - floorplan check, global route overflow of the top
+   * - DR-16
+     - moderate
+     - A bank outline at 52 % of the synthesized area leaves no room for the
+       8 to 24 % growth to routing, so the routed bank lands at 53 to 56 %.
+     - The outline is sized from the routed area, about 190 x 76 um, and the
+       die becomes about 820 x 178 um.
+     - floorplan check on the routed bank
+   * - DR-17
+     - minor
+     - The locked cell counts are twice the estimates, so the size check would
+       pass a bank that the outline cannot hold.
+     - None. The cell count is a synthesis ceiling at twice the estimate,
+       because synthesis settings alone move the count by half. The outline is
+       held by the die-area goal at RTL freeze and by the floorplan check.
+     - sign-off size check, floorplan check
+   * - R2-1
+     - serious
+     - A snapshot that lost pages, or held a garbage page reading JRNL, let the
+       first journal-typed page end the snapshot, and the replay reported a
+       clean end over a partly written table.
+     - The engine is given SNAP_PAGES. Every page inside that count must be a
+       good snapshot page, or the replay ends with SNAP_ERROR.
+     - ``snapshot``, and the reference model's self-tests
+   * - R2-2
+     - serious
+     - A snapshot writer addressed from the header would send 254 beats
+       gigabytes above the table when a high bit of the index flipped.
+     - The address comes from the engine's own page count. A header whose
+       index differs from it writes nothing.
+     - ``snapshot``, and the bench's check that no write falls outside the
+       lines of the accepted pages
+   * - R2-3
+     - serious
+     - A core reset that gated the AXI4-Lite readies directly would change them
+       between ``clk_ctl`` edges while their master is in the middle of a
+       cycle. A control reset that gated the command flops would change them
+       between core edges.
+     - The core reset reaches the control side only through a two-flop
+       synchronizer on ``clk_ctl``. The core reads control commands only
+       through a synchronized copy of the control reset.
+     - ``reset_alone`` with a core reset during AXI4-Lite traffic and each
+       reset in each cycle of a control transfer, and the sign-off crossing
+       check
