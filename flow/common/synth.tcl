@@ -1,0 +1,13 @@
+# CLOCK GATES
+# slang gives every wrapper instance a module of its own (jre_clock_gate$path),
+# so the instances are renamed to the plain type before the map can match them.
+set gate_cells {t:jre_clock_gate t:jre_clock_gate$*}
+set gate_count [llength [tee -q -s result.string select -list {*}$gate_cells]]
+if {$gate_count > 0} {
+  chtype -set jre_clock_gate {*}$gate_cells
+  techmap -map [file join [file dirname [info script]] jre_clock_gate_map.v] t:jre_clock_gate
+}
+select -assert-none {*}$gate_cells
+puts "jre: $gate_count jre_clock_gate instances mapped to ICGx2_ASAP7_75t_R"
+
+hierarchy -top $::env(DESIGN_NAME)
