@@ -98,7 +98,6 @@ module jre_bank #(
   jre_stage u_stage (
     .clk_core     (clk_core),
     .rst_n        (rst_n),
-    .test_mode    (test_mode),
     .dsp_valid    (dsp_valid_q),
     .dsp_rec0     (dsp_rec0_q),
     .dsp_rec1     (dsp_rec1_q),
@@ -128,7 +127,6 @@ module jre_bank #(
   jre_flush u_flush (
     .clk_core      (clk_core),
     .rst_n         (rst_n),
-    .test_mode     (test_mode),
     .flush_request (ctl_flush_q),
     .pipeline_busy (pipeline_busy),
     .op_valid      (op_valid),

@@ -2,7 +2,6 @@
 module jre_flush (
   input  logic       clk_core,
   input  logic       rst_n,
-  input  logic       test_mode,
 
   input  logic       flush_request,
   input  logic       pipeline_busy,
@@ -85,7 +84,7 @@ module jre_flush (
     end
   end
 
-  flush_while_busy: assert property (@(posedge clk_core) disable iff (!rst_n || test_mode)
+  flush_while_busy: assert property (@(posedge clk_core) disable iff (!rst_n)
     !flush_request || (walk_state == READY));
 
 endmodule

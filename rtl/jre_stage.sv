@@ -2,7 +2,6 @@
 module jre_stage (
   input  logic        clk_core,
   input  logic        rst_n,
-  input  logic        test_mode,
 
   input  logic [1:0]  dsp_valid,
   input  logic [63:0] dsp_rec0,
@@ -270,11 +269,11 @@ module jre_stage (
   logic [10:0] staged_after_write;
   assign staged_after_write = {1'b0, write_pointer - read_pointer} + {9'd0, write_count};
 
-  staging_overflow: assert property (@(posedge clk_core) disable iff (!rst_n || test_mode)
+  staging_overflow: assert property (@(posedge clk_core) disable iff (!rst_n)
     staged_after_write <= 11'd512);
-  boundary_overflow: assert property (@(posedge clk_core) disable iff (!rst_n || test_mode)
+  boundary_overflow: assert property (@(posedge clk_core) disable iff (!rst_n)
     !dsp_page_end || ((page_tail - page_head) != 4'd8));
-  verdict_without_page: assert property (@(posedge clk_core) disable iff (!rst_n || test_mode)
+  verdict_without_page: assert property (@(posedge clk_core) disable iff (!rst_n)
     !cmt_valid || (page_verdict != page_tail));
   take_without_ready: assert property (@(posedge clk_core) disable iff (!rst_n)
     !head_take || head_ready);

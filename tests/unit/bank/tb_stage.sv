@@ -23,7 +23,6 @@ module tb_stage;
   jre_stage dut (
     .clk_core     (clk_core),
     .rst_n        (rst_n),
-    .test_mode    (1'b0),
     .dsp_valid    (dsp_valid),
     .dsp_rec0     (dsp_rec0),
     .dsp_rec1     (dsp_rec1),
