@@ -4,11 +4,11 @@ MODEL_DIR     := $(BUILD)/model
 MODEL_SOURCES := model/murphi
 MODEL_NAMES   := jre_apply_pipe jre_messages
 MODEL_THREADS := 4
-MODEL_SECONDS := 300
+MODEL_SECONDS ?= 300
 RUMUR_FLAGS   := --deadlock-detection off --threads $(MODEL_THREADS) --colour off --quiet
 
 .PHONY: model model-fault model-force
-.PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin $(FAULT_MODEL).c
+.PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin $(MODEL_DIR)/%.m
 
 model: $(addprefix model-,$(MODEL_NAMES)) ## model-check the pipeline and message models (rumur)
 
@@ -36,23 +36,30 @@ model-%: $(MODEL_DIR)/%.bin model-force
 	  grep -E '^	[0-9]+ states, [0-9]+ rules fired' $(MODEL_DIR)/$*.log || { echo "model $*: FAIL (no state count)"; exit 1; }; \
 	  echo "model $*: PASS"
 
-# The pipeline model with the same-set bypass removed. It must fail, which
-# shows that the run above can fail.
-FAULT_MODEL := $(MODEL_DIR)/fault_no_bypass
+# Broken copies that must fail, which shows that the runs above can fail:
+# the pipeline without the same-set bypass, and the message model with
+# journal evictions no longer held for the snapshot responses.
+FAULT_NAMES := fault_no_bypass fault_no_snapshot_hold
 
-$(FAULT_MODEL).m: $(MODEL_SOURCES)/jre_apply_pipe.m
+$(MODEL_DIR)/fault_no_bypass.m: $(MODEL_SOURCES)/jre_apply_pipe.m
 	mkdir -p $(MODEL_DIR)
 	sed 's/next_a2.bypass := a2.valid & a2.set = a1.set;/next_a2.bypass := false;/' $< > $@
 	! cmp -s $< $@
 
-$(FAULT_MODEL).c: $(FAULT_MODEL).m
+$(MODEL_DIR)/fault_no_snapshot_hold.m: $(MODEL_SOURCES)/jre_messages.m
+	mkdir -p $(MODEL_DIR)
+	sed 's/!chain_valid & snapshot_answered() &/!chain_valid \&/' $< > $@
+	! cmp -s $< $@
+
+$(MODEL_DIR)/fault_%.c: $(MODEL_DIR)/fault_%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
-$(FAULT_MODEL).bin: $(FAULT_MODEL).c
-	cc -O2 -mcx16 -o $@ $< -lpthread
-
-model-fault: $(FAULT_MODEL).bin ## run a pipeline model without the bypass, which must fail
-	@set -o pipefail; timeout $(MODEL_SECONDS) $< > $(FAULT_MODEL).log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then echo "model-fault: FAIL (exit $$status, the fault was not found)"; exit 1; fi; \
-	  grep -m1 'Assertion failed\|Invariant .* failed' $(FAULT_MODEL).log || { echo "model-fault: FAIL (no assertion in the log)"; exit 1; }; \
-	  echo "model-fault: PASS (the broken model fails)"
+model-fault: $(foreach name,$(FAULT_NAMES),$(MODEL_DIR)/$(name).bin) ## run broken copies of both models, which must fail
+	@for name in $(FAULT_NAMES); do \
+	  timeout $(MODEL_SECONDS) $(MODEL_DIR)/$$name.bin > $(MODEL_DIR)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then \
+	    echo "model-fault $$name: FAIL (exit $$status, the fault was not found)"; exit 1; fi; \
+	  grep -m1 -E 'Assertion failed|invariant .* failed' $(MODEL_DIR)/$$name.log || \
+	    { echo "model-fault $$name: FAIL (no failed check in the log)"; exit 1; }; \
+	  echo "model-fault $$name: PASS (the broken model fails)"; \
+	done
