@@ -16,7 +16,7 @@ lint-csr: ## lint the pass-through, merge, AXI master and register RTL
 	  yosys -q -l $(CSR_BUILD)/$$unit.yosys.log -p "read_slang $(CSR_PACKAGE) rtl/$$unit.sv $(CSR_WRAPPERS); hierarchy -top $$unit; proc; check -assert"; \
 	done
 
-$(CSR_BUILD)/tb_%.pass: tests/unit/csr/tb_%.sv rtl/jre_%.sv $(CSR_WRAPPERS)
+$(CSR_BUILD)/tb_%.pass: tests/unit/csr/tb_%.sv rtl/jre_%.sv $(CSR_WRAPPERS) $(CSR_PACKAGE)
 	@mkdir -p $(CSR_BUILD)/tb_$*
 	$(CSR_VERILATOR) --top-module tb_$* --Mdir $(CSR_BUILD)/tb_$* -o tb_$* $(CSR_PACKAGE) $< rtl/jre_$*.sv $(CSR_WRAPPERS) >$(CSR_BUILD)/tb_$*.build.log 2>&1 || { tail -20 $(CSR_BUILD)/tb_$*.build.log; exit 1; }
 	$(CSR_BUILD)/tb_$*/tb_$* >$(CSR_BUILD)/tb_$*.log 2>&1 || true

@@ -270,7 +270,8 @@ module tb_evict_merge;
 
     total = 0;
     foreach (received[s]) total += received[s];
-    $display("requests %0d, per source %p, busy cycles %0d", total, received, busy_cycles);
+    $display("requests %0d, busy cycles %0d", total, busy_cycles);
+    for (int s = 0; s < SOURCES; s++) $display("source %0d: %0d", s, received[s]);
     if (total < 6000) fail("too few requests");
 
     // Round robin is per stage, so a saturated chain favours the east
