@@ -1,5 +1,3 @@
--- Cycle model of one bank's apply pipeline A0 to A3.
-
 -- SIZES
 
 const
@@ -57,7 +55,7 @@ type
     kind   : op_t;
     rec    : record_t;
     set    : set_t;
-    way    : way_t;     -- flush op: way to clear; A3: way written
+    way    : way_t;     -- way to clear, or way written in A3
     bypass : boolean;   -- matched the set of the stage ahead while in A1
   end;
 

@@ -1,5 +1,3 @@
--- Message model of replay between the top, two banks, the eviction chain and DRAM.
-
 -- SIZES
 
 const
@@ -12,7 +10,7 @@ const
   LINE_ENTRIES : 2;
   LINES        : 2;   -- line b belongs to bank b
   LPNS         : LINES * LINE_ENTRIES;
-  CHOICES      : 3;   -- records name LPN 0, 1 or 2; LPN 3 keeps its snapshot value
+  CHOICES      : 3;   -- records name LPN 0 to 2, and LPN 3 keeps its snapshot value
   SNAP_ID      : BANKS;   -- AWID of the snapshot writer
   PENDING_MAX  : BANKS * ENTRIES + LINES;   -- writes DRAM can hold
   SNAP_VALUE   : 1;
@@ -272,8 +270,6 @@ begin
 end;
 
 procedure deliver_response(id : id_t);
-var
-  found : boolean;
 begin
   if id = SNAP_ID then
     if snap_answered = snap_issued then
