@@ -1,6 +1,6 @@
 // Bank partition: staging, apply pipeline, coalescing buffer and flush walk.
 module jre_bank #(
-  parameter int COALESCE_ENTRIES = 8
+  parameter int COALESCE_ENTRIES = 16
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -1,6 +1,6 @@
 // Coalescing buffer that holds evicted lines until their write responses.
 module jre_coalesce_buf #(
-  parameter int COALESCE_ENTRIES = 8
+  parameter int COALESCE_ENTRIES = 16
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
