@@ -72,18 +72,31 @@ synth-top: $(SYNTH_DIR)/jre_top/report.txt ## Synthesize jre_top with jre_bank a
 CHECK_LEF = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,L R SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(PLATFORM_COPY)/lef/fakeram_256x64.lef
+CHECK_SEQUENTIAL = $(foreach vt,LVT RVT SLVT,$(SYNTH_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CHECK_LIBERTY = $(filter-out %_SEQ_LVT_SS_nldm_220123.lib %_SEQ_RVT_SS_nldm_220123.lib %_SEQ_SLVT_SS_nldm_220123.lib, \
+                  $(SYNTH_CELL_LIBERTY)) $(CHECK_SEQUENTIAL) $(SYNTH_LIBRARY)/fakeram_256x64.lib
 CHECK_NETLISTS_jre_bank = $(SYNTH_DIR)/jre_bank/netlist.v
 CHECK_NETLISTS_jre_top = $(SYNTH_DIR)/jre_top/netlist.v $(SYNTH_DIR)/jre_bank/netlist.v
 
+# In the kit's ICG the arc that falls while the gate is held open carries a
+# condition that disables its default arc. OpenSTA then passes no rising edge
+# through a gate whose test enable is tied high, and in shift every gated
+# register would be unclocked. The check reads copies without that condition.
+$(SYNTH_DIR)/liberty/%.lib: $(PLATFORM_STAMP)
+	mkdir -p $(dir $@)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $(SYNTH_LIBRARY)/$*.lib > $@.new
+	test $$(wc -l < $@.new) -lt $$(wc -l < $(SYNTH_LIBRARY)/$*.lib)
+	mv $@.new $@
+
 check-sdc: check-sdc-jre_bank check-sdc-jre_top ## Read every SDC of both levels against the synthesized netlists with check_setup
 
-check-sdc-%: $(SYNTH_DIR)/jre_bank/netlist.v $(SYNTH_DIR)/%/netlist.v flow/common/check_sdc.tcl
+check-sdc-%: $(SYNTH_DIR)/jre_bank/netlist.v $(SYNTH_DIR)/%/netlist.v flow/common/check_sdc.tcl $(CHECK_SEQUENTIAL)
 	set -e; for mode in func shift flow; do \
 	  case $$mode in \
 	    flow) sdc="constraints/$*/flow.sdc" ;; \
 	    *) sdc="constraints/$*/$$mode.sdc constraints/$*/scan_ports.sdc" ;; \
 	  esac; \
-	  CHECK_LEF="$(CHECK_LEF)" CHECK_LIBERTY="$(SYNTH_CELL_LIBERTY) $(SYNTH_LIBRARY)/fakeram_256x64.lib" \
+	  CHECK_LEF="$(CHECK_LEF)" CHECK_LIBERTY="$(CHECK_LIBERTY)" \
 	  CHECK_NETLISTS="$(CHECK_NETLISTS_$*)" CHECK_TOP=$* CHECK_MODE=$$mode CHECK_SDC="$$sdc" \
 	  openroad -no_init -no_splash -threads 4 -exit flow/common/check_sdc.tcl > $(SYNTH_DIR)/$*/check_sdc_$$mode.log 2>&1 \
 	    || { grep -v 'ODB-0227\|ODB-0394' $(SYNTH_DIR)/$*/check_sdc_$$mode.log | tail -30; exit 1; }; \

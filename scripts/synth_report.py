@@ -122,6 +122,10 @@ def main():
         failures.append(f"{gates} clock gate cells for {wrappers['clock_gate_mapped']} mapped jre_clock_gate instances")
     if reset_flops != 2 * wrappers["reset_sync"]:
         failures.append(f"{reset_flops} DFFASRHQNx1 for {wrappers['reset_sync']} jre_reset_sync instances")
+    with open(arguments.netlist) as stream:
+        parameterized = len(re.findall(r"(?m)^\s*\S+\s+#\(", stream.read()))
+    if parameterized:
+        failures.append(f"{parameterized} instances with a parameter list, which OpenSTA cannot read")
     unknown = [name for name in macros if name not in ("fakeram_256x64", *arguments.blackbox)]
     if unknown:
         failures.append("cells outside the kit: " + ", ".join(sorted(unknown)))

@@ -10,4 +10,23 @@ if {$gate_count > 0} {
 select -assert-none {*}$gate_cells
 puts "jre: $gate_count jre_clock_gate instances mapped to ICGx2_ASAP7_75t_R"
 
+# HARDENED BLOCKS
+# slang writes the default of every parameter onto a black-box instance, and
+# the netlist readers of OpenROAD and OpenSTA stop at a parameter list. The
+# block is hardened with its defaults and instantiated without overrides, so
+# the values are dropped.
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach block $::env(SYNTH_BLACKBOXES) {
+    set cells [tee -q -s result.string dump t:$block]
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $cells] {
+      lappend names $name
+    }
+    foreach name [lsort -unique $names] {
+      setparam -unset $name t:$block
+      puts "jre: parameter $name dropped from the $block instances"
+    }
+  }
+}
+
 hierarchy -top $::env(DESIGN_NAME)
