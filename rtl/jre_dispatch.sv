@@ -55,7 +55,6 @@ module jre_dispatch
   logic [BANKS-1:0][3:0] boundary_credit;
   logic [7:0]   slot_ok;
   logic [7:0]   boundary_ok;
-  logic [7:0]   boundary_free;
 
   logic         mark_decide;
   logic         mark_outstanding;
@@ -102,9 +101,9 @@ module jre_dispatch
   end
 
   // PAGE END
-  // The open page is closed only once the ingress is empty, so its page
-  // end waits for a boundary credit in every bank instead of a reserve.
-  assign close_now = close_request & journal_open & ~beat_valid & (&boundary_free);
+  // The closing page end stands in for the one that the last accepted beat
+  // did not carry, so the three-beat reserve below already covers it.
+  assign close_now = close_request & journal_open & ~beat_valid;
   assign page_end_next = (beat_valid & beat_journal & beat_end) | close_now;
 
   always_ff @(posedge clk_core) begin
@@ -174,7 +173,6 @@ module jre_dispatch
     for (int b = 0; b < BANKS; b++) begin
       slot_ok[b] = (slot_credit[b] >= 10'(SLOT_RESERVE));
       boundary_ok[b] = (boundary_credit[b] >= 4'(BOUNDARY_RESERVE));
-      boundary_free[b] = (boundary_credit[b] != 4'd0);
     end
   end
 

@@ -33,6 +33,7 @@ module jre_replay_ctrl
   input  logic [7:0]   ctl_idle,
   output logic         ctl_flush,
   input  logic         snapshot_idle,
+  input  logic         writes_idle,
   input  logic         write_error,
 
   output logic [1:0]   st_state,
@@ -185,7 +186,7 @@ module jre_replay_ctrl
           end
         end
         PHASE_WAIT_READY: begin
-          if (all_ready && all_idle && snapshot_idle) begin
+          if (all_ready && all_idle && snapshot_idle && writes_idle) begin
             phase <= PHASE_DONE;
           end
         end

@@ -94,6 +94,7 @@ class Case:
         self.ready_percent = 100
         self.write_error_beat = NONE
         self.no_bubble_pages = 0
+        self.image = {}
 
     def snapshot(self, index, epoch, seq, good_header=True, **faults):
         entries = [self.rng.getrandbits(32) for _ in range(1016)]
@@ -123,6 +124,8 @@ class Case:
                         self.write_hash = fold(self.write_hash, data & MASK64)
                         self.write_hash = fold(self.write_hash, data >> 64)
                         self.writes += 1
+                        for entry in range(4):
+                            self.image[4 * line + entry] = (data >> (32 * entry)) & 0xFFFFFFFF
                 if number < ending:
                     self.last_seq = (page.beats[0] >> 64) & 0xFFFFFFFF
             elif number < ending:
@@ -132,6 +135,7 @@ class Case:
                     bank = bank_of(lpn)
                     self.bank_count[bank] += 1
                     self.bank_hash[bank] = fold(self.bank_hash[bank], lpn | ppa << 32)
+                    self.image[lpn] = ppa
 
     # One beat a line as 33 hex digits with tlast in the top digit, and one
     # decimal number a line in the order that tb_engine reads them
@@ -148,6 +152,8 @@ class Case:
         numbers += [self.apply_interval, self.apply_hold, self.ready_percent,
                     self.write_error_beat, self.no_bubble_pages]
         (folder / (self.name + ".expect")).write_text("".join("%d\n" % n for n in numbers))
+        image = "".join("%08x %08x\n" % item for item in sorted(self.image.items()))
+        (folder / (self.name + ".image")).write_text("%d\n" % len(self.image) + image)
 
 
 def sequential(start, count, ppa_base):

@@ -440,6 +440,7 @@ module tb_engine;
     .ctl_idle         (ctl_idle),
     .ctl_flush        (ctl_flush),
     .snapshot_idle    (snapshot_idle),
+    .writes_idle      (1'b1),
     .write_error      (write_error),
     .st_state         (st_state),
     .st_end_reason    (st_end_reason),
