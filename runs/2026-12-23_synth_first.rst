@@ -88,5 +88,5 @@ Not checked
 - The scan chains were not stitched, so the scan port budgets and whether the
   ``clk_pt`` clock group matches any path were not seen. Before stitching no
   path joins ``clk_pt`` to the other two clocks.
-- ``jre_top.sv`` was still being written when the top was counted, so its
-  figure will move.
+- The top was counted on the RTL of its first integration, so its figure will
+  move as the units change.
