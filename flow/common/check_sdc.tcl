@@ -1,7 +1,5 @@
-# Reads one mode's SDC files against a synthesized netlist, twice: as placed
-# and as the flow reads them again after the clock tree. Any warning while
-# reading, and anything that check_setup prints, fails the run.
-
+# The timer only warns about a name that matches nothing, and check_setup only
+# prints. Any warning while reading, and any line of check_setup, fails here.
 proc read_constraints { pass } {
   set problems {}
   foreach sdc $::env(CHECK_SDC) {
