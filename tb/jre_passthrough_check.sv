@@ -22,6 +22,7 @@ module jre_passthrough_check
   int credits = CREDITS;          // north neighbour
   int credit_due [$];             // south neighbour, cycles until each return
   int quiet = 4;                  // cycles after reset without traffic or data check
+  bit reset_seen = 1'b0;          // nothing is judged before the first reset
   int beats_sent = 0;
   int beats_received = 0;
   int credits_returned = 0;
@@ -71,12 +72,15 @@ module jre_passthrough_check
     logic credit;
 
     // Check what left two cycles after it entered
-    if (!rst_pt_n || quiet > 0) begin
+    if (!rst_pt_n) begin
+      reset_seen = 1'b1;
+    end
+    if (reset_seen && (!rst_pt_n || quiet > 0)) begin
       if (pts_valid || ptn_credit) begin
         fault("pts_valid or ptn_credit high in or just after the pass-through reset");
       end
     end
-    else begin
+    else if (reset_seen) begin
       if (pts_data != sent_data[2] || pts_side != sent_side[2]) begin
         fault($sformatf("pts_data or pts_side differs from ptn_ two cycles earlier (side %h, expected %h)", pts_side, sent_side[2]));
       end
@@ -99,10 +103,20 @@ module jre_passthrough_check
       credit_due.delete();
     end
     else begin
-      if (quiet > 0) begin
+      if (quiet == 4) begin
+
+        // A beat and a credit in the first cycle after release meet stages
+        // that the synchronizer still holds in reset, so both must be lost.
         quiet--;
+        data = {random128(), random128()};
+        side = 16'(random32());
+        valid = 1'b1;
+        credit = 1'b1;
       end
       else begin
+        if (quiet > 0) begin
+          quiet--;
+        end
         if (ptn_credit) begin
           credits++;
           credits_returned++;

@@ -23,8 +23,6 @@ module jre_stream_source
   bit hold = 1'b0;            // offer nothing while set
   bit drop_request = 1'b0;
   int accepted = 0;           // beats accepted since the last clear
-  longint unsigned cycle = 0;
-  longint unsigned last_accept_cycle = 0;
 
   initial begin
     s_axis_tdata = 128'd0;
@@ -53,10 +51,13 @@ module jre_stream_source
 
   // Reset is also the ARESETn of the stream, so the queue is lost with it
   always @(posedge clk_core) begin
-    cycle <= cycle + 1;
-    if (!rst_core_n || drop_request) begin
+    if (!rst_core_n) begin
       s_axis_tvalid <= 1'b0;
       queue.delete();
+      drop_request = 1'b0;
+    end
+    else if (drop_request) begin
+      s_axis_tvalid <= 1'b0;
       drop_request = 1'b0;
     end
     else begin
@@ -64,7 +65,6 @@ module jre_stream_source
       // Handshake
       if (s_axis_tvalid && s_axis_tready) begin
         accepted++;
-        last_accept_cycle = cycle;
       end
 
       // Next beat

@@ -1118,7 +1118,6 @@ module jre_tb;
   // RANDOM LPNS
   task automatic run_random();
     jre_page page;
-    logic [31:0] value;
     logic [31:0] records_first;
     logic [31:0] cycles_first;
     logic [31:0] full_first;
@@ -1269,7 +1268,6 @@ module jre_tb;
   task automatic run_snapshot();
     jre_page page;
     logic [31:0] earlier [$];
-    bit done;
     watchdog_ns = 300000.0;
 
     // Bad CRC on page 1 of 3, page 2 follows
@@ -1347,7 +1345,6 @@ module jre_tb;
   // WRITE RESPONSE ERRORS AND DRAM TIMING
   task automatic run_wrerr();
     int torn_end;
-    bit done;
     watchdog_ns = 400000.0;
 
     // SLVERR on a journal eviction under random acceptance
