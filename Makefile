@@ -6,4 +6,7 @@ BUILD := build
 help:
 	@grep -hE '^[a-z][a-z0-9_-]*:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/' | sort
 
-include $(sort $(wildcard mk/*.mk))
+# Platform and synthesis settings first, because other areas use them in
+# their prerequisites.
+include mk/platform.mk mk/synth.mk
+include $(filter-out mk/platform.mk mk/synth.mk,$(sort $(wildcard mk/*.mk)))

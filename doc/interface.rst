@@ -386,7 +386,9 @@ All registers are 32 bits. Fields not named read zero and ignore writes.
      - RO
      - bits 1:0 STATE (0 IDLE, 1 BUSY, 2 DONE); bit 2 READY (every bank
        ready); bits 6:4 END_REASON (0 none, 1 TORN, 2 STALE, 3 SNAP_ERROR,
-       4 WRITE_ERROR, 5 CONFIG_ERROR)
+       4 WRITE_ERROR, 5 CONFIG_ERROR). STATE reads BUSY from the write
+       of a START until the engine has taken or refused it, so a read
+       after START never returns the previous replay's DONE
    * - 0x0C
      - IRQ
      - RW1C

@@ -175,6 +175,8 @@ module jre_csr
   logic        irq_done;
   logic        done_hold;
   logic        start_request;
+  logic        start_pending;
+  logic        start_answer_hold;
   logic [39:4] table_base;
   logic [23:0] snap_pages;
 
@@ -202,6 +204,21 @@ module jre_csr
       if (write_snap_pages && w_strb[0]) snap_pages[7:0] <= w_data[7:0];
       if (write_snap_pages && w_strb[1]) snap_pages[15:8] <= w_data[15:8];
       if (write_snap_pages && w_strb[2]) snap_pages[23:16] <= w_data[23:16];
+    end
+  end
+
+  // START IN FLIGHT
+  // STATUS reads BUSY from the write of START until the core has answered
+  // it, so a poll right after START never sees the previous replay's DONE.
+  always_ff @(posedge clk_ctl) begin
+    if (!ctl_rst_n || !core_released) begin
+      start_pending <= 1'b0;
+    end
+    else if (write_ctrl && w_strb[0] && w_data[0]) begin
+      start_pending <= 1'b1;
+    end
+    else if (start_answer_hold) begin
+      start_pending <= 1'b0;
     end
   end
 
@@ -252,7 +269,7 @@ module jre_csr
     case (ar_word)
       REG_ID[7:2]:            read_value = ID_VALUE;
       REG_CTRL[7:2]:          read_value = {30'd0, irq_enable, 1'b0};
-      REG_STATUS[7:2]:        read_value = {25'd0, status_end_reason, 1'b0, status_ready, status_state};
+      REG_STATUS[7:2]:        read_value = {25'd0, status_end_reason, 1'b0, status_ready, start_pending ? STATE_BUSY : status_state};
       REG_IRQ[7:2]:           read_value = {31'd0, irq_done};
       REG_TABLE_BASE_LO[7:2]: read_value = {table_base[31:4], 4'd0};
       REG_TABLE_BASE_HI[7:2]: read_value = {24'd0, table_base[39:32]};
@@ -406,6 +423,27 @@ module jre_csr
       lat_start_first <= evt_lat_start;
       lat_cancel_first <= evt_lat_cancel;
       start_first <= cmd_start;
+    end
+  end
+
+  // START ANSWER TO THE CONTROL SIDE
+  // A taken START is answered once the status shows the new replay, two
+  // edges after cmd_start. A START refused because the engine is busy is
+  // answered at once.
+
+  logic start_refused;
+  logic start_second;
+
+  assign start_refused = start_request & control_edge & control_released & !engine_idle;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      start_second <= 1'b0;
+      start_answer_hold <= 1'b0;
+    end
+    else begin
+      start_second <= start_first;
+      start_answer_hold <= start_second | start_refused | (start_answer_hold & control_edge);
     end
   end
 
