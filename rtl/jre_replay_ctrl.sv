@@ -148,8 +148,10 @@ module jre_replay_ctrl
       case (phase)
         PHASE_IDLE,
         PHASE_DONE: begin
+          // A configuration error still passes through BUSY for a cycle,
+          // so a DONE that follows an earlier DONE is seen as a new one.
           if (start_accept) begin
-            phase <= (cfg_snap_pages == 24'd0) ? PHASE_DONE : PHASE_RUN;
+            phase <= (cfg_snap_pages == 24'd0) ? PHASE_WAIT_READY : PHASE_RUN;
           end
         end
         PHASE_RUN: begin

@@ -611,6 +611,15 @@ module tb_engine;
     end
   end
 
+  // Every replay shows BUSY before DONE, so that the registers see a new DONE
+  bit saw_busy;
+
+  always @(posedge clk_core) begin
+    if (st_state == 2'd1) begin
+      saw_busy = 1'b1;
+    end
+  end
+
   // WRITE ERROR INJECTION
   int write_error_beat;
 
@@ -676,6 +685,7 @@ module tb_engine;
     cfg_snap_pages <= 24'(expected[0]);
     cfg_table_base <= 36'h123456789;
     cmd_start <= 1'b1;
+    saw_busy = 1'b0;
     @(posedge clk_core);
     cmd_start <= 1'b0;
     @(posedge clk_core);
@@ -693,6 +703,10 @@ module tb_engine;
     if (st_state != 2'd2) begin
       errors++;
       $display("%s: no DONE within the time limit", name);
+    end
+    if (!saw_busy) begin
+      errors++;
+      $display("%s: DONE without BUSY after START", name);
     end
     if (st_end_reason != 3'(expected[2])) begin
       errors++;
