@@ -191,6 +191,8 @@ module jre_dram_model
       response_queue[id].delete();
     end
     snapshot_outstanding = 0;
+    aw_handshakes = 0;
+    w_handshakes = 0;
     aw_stalled = 1'b0;
     w_stalled = 1'b0;
   endfunction

@@ -777,8 +777,14 @@ module jre_tb;
         end
       end
     end
-    note($sformatf("table: %0d expected entries, %0d checked, %0d wrong, %0d outside, %0d missing",
-                   expected_table.size(), checked, mismatches, outside, missing));
+    if (loose) begin
+      note($sformatf("aborted replay: %0d lines written, %0d entries outside what was sent", u_dram.line_written.size(),
+                     outside));
+    end
+    else begin
+      note($sformatf("table: %0d expected entries, %0d checked, %0d wrong, %0d outside, %0d missing",
+                     expected_table.size(), checked, mismatches, outside, missing));
+    end
   endfunction
 
   // REPLAY
@@ -1752,6 +1758,7 @@ module jre_tb;
     wait_core(300);
     read_status(state, end_reason, ready);
     if (state == STATE_IDLE) begin
+      note("START lost to the control reset");
       if (u_source.accepted != 0) begin
         fail("stream taken although the START was lost to the control reset");
       end
@@ -1765,6 +1772,7 @@ module jre_tb;
     end
     read_status(state, end_reason, ready);
     if (end_reason == END_CONFIG_ERROR) begin
+      note("START took the configuration cleared by the control reset");
       u_source.flush();
       if (u_dram.line_written.size() != 0 || u_dram.bank_aw_count != 0) begin
         fail("writes after a START that took the cleared configuration");
