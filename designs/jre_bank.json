@@ -39,6 +39,11 @@
       "rtl/jre_csr.sv",
       "rtl/jre_passthrough.sv",
       "rtl/jre_top.sv",
+      "tb/jre_bench_pkg.sv",
+      "tb/jre_stream_source.sv",
+      "tb/jre_dram_model.sv",
+      "tb/jre_axil_master.sv",
+      "tb/jre_passthrough_check.sv",
       "tb/jre_tb.sv"
     ],
     "inc": [
@@ -48,7 +53,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=latency +seed=3",
+      "+test=torn +seed=4",
+      "+test=snapshot +seed=5",
+      "+test=wrerr +seed=6",
+      "+test=regs +seed=7",
+      "+test=reset_alone +seed=8",
+      "+test=reset_together +seed=9",
+      "+test=single_bank +seed=10"
     ],
     "instance": "dut.u_bank0"
   },
