@@ -1,0 +1,74 @@
+BANK_CONFIG := flow/jre_bank/config.mk
+BANK_WORK := $(BUILD)/flow/jre_bank
+BANK_VARIANT ?= base
+BANK_RESULTS := $(BANK_WORK)/results/asap7/jre_bank/$(BANK_VARIANT)
+BANK_LOGS := $(BANK_WORK)/logs/asap7/jre_bank/$(BANK_VARIANT)
+
+# The project's synthesis settings go on the command line, where the
+# platform cannot overwrite DONT_USE_CELLS.
+BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
+  FLOW_VARIANT=$(BANK_VARIANT) $(SYNTH_SETTINGS)
+BANK_CHECK = openroad -exit -no_splash -threads 4
+
+# STAGE RESTARTS
+# ORFS tracks the RTL, the LEFs and some hook scripts, but not the settings
+# or the other hooks. A stage whose own inputs are newer than its database
+# loses it here, and ORFS then rebuilds it and every later stage.
+BANK_STAGE_INPUTS = \
+  1_1_yosys_canonicalize.rtlil:mk/synth.mk,flow/common/synth.tcl,flow/common/jre_clock_gate_map.v \
+  1_synth.odb:$(BANK_CONFIG),flow/common/checks.tcl,flow/common/netlist_checks.tcl,$(subst $(space),$(comma),$(wildcard constraints/jre_bank/*.sdc)) \
+  2_1_floorplan.odb:flow/common/pins.tcl,flow/common/scan_swap.tcl \
+  2_2_floorplan_macro.odb:flow/common/macros.tcl \
+  2_4_floorplan_pdn.odb:flow/common/pdn.tcl,flow/common/pdn_checks.tcl \
+  3_3_place_gp.odb:flow/common/scan_stitch.tcl \
+  3_5_place_dp.odb:flow/common/place_checks.tcl
+comma := ,
+space := $(subst ,, )
+
+.PHONY: bank-stale
+bank-stale:
+	@for entry in $(BANK_STAGE_INPUTS); do \
+	  stage=$(BANK_RESULTS)/$${entry%%:*}; \
+	  for input in $$(echo $${entry#*:} | tr , ' '); do \
+	    if [ -e $$stage ] && [ $$input -nt $$stage ]; then \
+	      echo "$$input changed: $$(basename $$stage) is rebuilt"; rm -f $$stage; \
+	    fi; \
+	  done; \
+	done
+
+.PHONY: bank-synth bank-floorplan bank-place check-floorplan-bank check-floorplan-bank-bad bank-clean
+
+bank-synth: $(PLATFORM_STAMP) bank-stale ## synthesize jre_bank and count its cells
+	$(BANK_ORFS) synth
+	@grep -E 'Chip area|cells$$' $(BANK_WORK)/reports/asap7/jre_bank/$(BANK_VARIANT)/synth_stat.txt | tail -2
+
+bank-floorplan: $(PLATFORM_STAMP) bank-stale ## jre_bank floorplan: outline, pins, scan swap, macros, taps, power grid
+	$(BANK_ORFS) floorplan
+
+bank-place: $(PLATFORM_STAMP) bank-stale ## jre_bank through global and detailed placement, with the scan chains stitched
+	$(BANK_ORFS) place
+	@grep -h 'jre ' $(BANK_LOGS)/2_*.log $(BANK_LOGS)/3_*.log
+
+check-floorplan-bank: bank-place ## hold the placed jre_bank and its settings to the floorplan and scan targets
+	set -o pipefail; $(BANK_ORFS) print-MAX_ROUTING_LAYER print-JRE_SCAN_CHAINS print-JRE_PIN_CHANNEL_UM \
+	  print-MIN_ROUTING_LAYER | sed -n 's/^\([A-Z_]*\): /\1=/p' >$(BANK_WORK)/settings.txt
+	FLOORPLAN_ODB=$(BANK_RESULTS)/3_place.odb FLOW_SETTINGS=$(BANK_WORK)/settings.txt \
+	  $(BANK_CHECK) scripts/check_floorplan.tcl
+
+# The bad case edits a copy of the placed bank (a west macro turned R0, a pin
+# on the north edge, an open chain) and gives a top layer of M7. The check
+# must fail on each of them.
+check-floorplan-bank-bad: check-floorplan-bank ## the floorplan check, expected to fail on a spoiled copy of the bank
+	@mkdir -p $(BANK_WORK)/bad
+	SOURCE_ODB=$(BANK_RESULTS)/3_place.odb BAD_ODB=$(BANK_WORK)/bad/3_place.odb \
+	  $(BANK_CHECK) tests/cases/floorplan_bad_bank.tcl
+	sed 's/^MAX_ROUTING_LAYER=.*/MAX_ROUTING_LAYER=M7/' $(BANK_WORK)/settings.txt >$(BANK_WORK)/bad/settings.txt
+	! FLOORPLAN_ODB=$(BANK_WORK)/bad/3_place.odb FLOW_SETTINGS=$(BANK_WORK)/bad/settings.txt \
+	  $(BANK_CHECK) scripts/check_floorplan.tcl >$(BANK_WORK)/bad/check.log 2>&1
+	@for miss in 'orientation' 'north edge' 'chain' 'routing layer'; do \
+	  grep -q "FAIL.*$$miss" $(BANK_WORK)/bad/check.log || { echo "the check missed: $$miss"; exit 1; }; \
+	done
+	@echo "check_floorplan failed on the spoiled bank as expected"
+
+bank-clean: ## remove the jre_bank flow results of BANK_VARIANT
+	rm -rf $(BANK_WORK)/*/asap7/jre_bank/$(BANK_VARIANT)
