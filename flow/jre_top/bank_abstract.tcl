@@ -1,0 +1,60 @@
+# Only one corner's Liberty is loaded per session. With several loaded,
+# write_timing_model gives the fast view the slow clock-to-output, which hides
+# hold misses at the top.
+source [file join $::env(JRE_BANK_HOOKS) checks.tcl]
+
+set corner $::env(JRE_CORNER)
+set out_dir $::env(JRE_ABSTRACT_DIR)
+
+foreach lib $::env(JRE_LIB_FILES) {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+foreach lef $::env(JRE_CELL_LEFS) {
+  read_lef $lef
+}
+read_db $::env(JRE_BANK_DB)
+set block [ord::get_db_block]
+if { [$block getName] ne "jre_bank" } {
+  jre_fail abstract "$::env(JRE_BANK_DB) holds [$block getName], not jre_bank"
+}
+
+# CONSTRAINTS WITHOUT DRIVING CELLS
+# write_timing_model counts an input's driving cell into every arc from that
+# input (about 25 ps on ASAP7). The SDC is read again without those commands,
+# since the top drives the bank pins with its own cells.
+set sdc_copy [file join $out_dir jre_bank_$corner.sdc]
+set copy [open $sdc_copy w]
+set dropped 0
+foreach sdc_file $::env(JRE_BANK_SDC) {
+  set source_file [open $sdc_file]
+  set text [string map [list "\\\n" " "] [read $source_file]]
+  close $source_file
+  foreach line [split $text \n] {
+    if { [regexp {^\s*set_driving_cell\M} $line] } {
+      incr dropped
+      continue
+    }
+    puts $copy $line
+  }
+}
+close $copy
+if { $dropped == 0 } {
+  puts "jre abstract: the bank SDC sets no driving cell"
+}
+jre_check_sdc_names abstract $sdc_copy
+
+# TIMING VIEW
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name jre_bank_$corner [file join $out_dir jre_bank_$corner.lib]
+puts "jre abstract: jre_bank_$corner.lib written with $dropped driving cells left out"
+
+# PHYSICAL VIEW
+# Every layer that the bank uses is blocked over its whole outline, pins
+# aside, so the top routes over it on M7 alone.
+if { $::env(JRE_WRITE_LEF) } {
+  write_abstract_lef -bloat_occupied_layers [file join $out_dir jre_bank.lef]
+  puts "jre abstract: jre_bank.lef written"
+}

@@ -1,0 +1,94 @@
+# DESIGN
+export DESIGN_NAME = jre_top
+export PLATFORM = asap7
+
+JRE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export JRE_HOOKS = $(JRE_ROOT)/flow/common
+JRE_TOP_HOOKS = $(JRE_ROOT)/flow/jre_top
+
+# The project's copy of the kit has no view of the withdrawn 256x128.
+export PLATFORM_DIR = $(JRE_ROOT)/build/platform/asap7
+export WORK_HOME = $(JRE_ROOT)/build/flow/jre_top
+export FLOW_VARIANT ?= base
+export NUM_CORES = 4
+
+# SYNTHESIS
+# The top is synthesized by the project's synthesis rule with jre_bank as a
+# black box, and the flow starts from that netlist. The flow SDC leaves
+# scan_en and test_mode free so that repair sees the shift paths too.
+export SYNTH_NETLIST_FILES ?= $(JRE_ROOT)/build/synth/jre_top/netlist.v
+export SDC_FILE = $(JRE_ROOT)/constraints/jre_top/flow.sdc
+export ASAP7_USE_VT = LVT RVT SLVT
+export POST_SYNTH_TCL = $(JRE_HOOKS)/netlist_checks.tcl
+
+# BANK VIEWS
+# The bank's abstract is written from its placed database, one corner per
+# session (mk/flow_top.mk). Until that database exists, a shell with the
+# bank's outline, pins, supply pins and boundary registers stands in.
+JRE_BANK_VIEWS ?= $(JRE_ROOT)/build/flow/jre_bank_abstract
+export ADDITIONAL_LEFS = $(JRE_BANK_VIEWS)/jre_bank.lef
+export ADDITIONAL_LIBS = $(JRE_BANK_VIEWS)/jre_bank_slow.lib
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(JRE_BANK_VIEWS)/jre_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(JRE_BANK_VIEWS)/jre_bank_fast.lib
+
+# FLOORPLAN
+# The die is derived from the bank's LEF in die.tcl. Channels of at most
+# 12 um run between the columns and along the west and east edges, where
+# only M7 crosses a bank. The spine carries about 450 horizontal wires on M4
+# (48 nm pitch) and M6 (64 nm), 36.5 tracks per um, half of them for the
+# long wires: 450 / 18.2 = 24.7 um, taken as 26 um.
+export JRE_CHANNEL_UM = 12
+export JRE_SPINE_UM = 26
+export PRE_FLOORPLAN_TCL = $(JRE_TOP_HOOKS)/die.tcl
+export IO_CONSTRAINTS = $(JRE_TOP_HOOKS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(JRE_TOP_HOOKS)/banks.tcl
+# The fence is made once the taps stand, so that its array avoids them.
+export POST_TAPCELL_TCL = $(JRE_TOP_HOOKS)/fence.tcl
+
+# Rows run right up to the banks. The bank's abstract already keeps its
+# cells 1.08 um inside its outline.
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 0
+export MACRO_PLACE_HALO = 0 0
+
+# The two stages each way of the pass-through (273 bits south, the credit
+# north) are about 200 um2 of scan flops. fence.tcl places them as a fixed
+# array where the middle channel crosses the spine (about 310 um2), and the
+# fence widens only if they would fill more than 70 % of it, which leaves
+# room for the taps.
+export JRE_PASSTHROUGH_INSTANCE = u_passthrough
+export JRE_FENCE_DENSITY = 0.7
+
+# The flops of the two jre_sync instances stay off the chains, so that no
+# chain ends on a first stage. Synthesis renames their second stage after
+# the output (q), so they are named by instance.
+export POST_FLOORPLAN_TCL = $(JRE_HOOKS)/scan_swap.tcl
+export JRE_SCAN_EXCLUDE = u_csr.u_core_reset_on_ctl.* u_csr.u_ctl_reset_on_core.*
+
+# POWER
+# M7 straps of 0.544 um, VDD and VSS alternating every 2.7 um, cross every
+# M6 supply strap of a bank (5.4 um pitch) and leave 1.9 um of M7 between
+# them for the bank scan wires and the pass-through.
+export JRE_M7_STRAP_WIDTH = 0.544
+export JRE_M7_STRAP_PITCH = 5.4
+export JRE_M7_STRAP_OFFSET = 1.35
+export PDN_TCL = $(JRE_TOP_HOOKS)/pdn.tcl
+export POST_PDN_TCL = $(JRE_HOOKS)/pdn_checks.tcl
+
+# PLACEMENT
+# About 2,000 um2 of cells in 30,000 um2 of spine and channels. A density of
+# 0.4 keeps the cells near the bank pins they serve while leaving M2 and M3
+# room under the spine's long wires.
+export PLACE_DENSITY = 0.40
+export POST_GLOBAL_PLACE_TCL = $(JRE_TOP_HOOKS)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(JRE_HOOKS)/place_checks.tcl
+export JRE_SCAN_CHAINS = 4
+
+# ROUTING
+# M8 and M9 carry only power.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

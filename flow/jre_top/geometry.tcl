@@ -1,0 +1,127 @@
+source [file join $::env(JRE_HOOKS) checks.tcl]
+
+proc jre_gcd { a b } {
+  while { $b != 0 } {
+    lassign [list $b [expr { $a % $b }]] a b
+  }
+  return $a
+}
+
+# FLOORPLAN GEOMETRY
+# Everything follows from the bank's outline in its LEF and from the channel
+# and spine sizes, in database units. Bank origins sit on a common multiple
+# of the site width and the M5 pitch, so every bank pin lands on an M5 track
+# and every row of the top lines up with the banks' edges. The result is a
+# dict shared by the floorplan hooks and the floorplan check.
+proc jre_top_geometry {} {
+  set db [ord::get_db]
+  set tech [$db getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set bank [$db findMaster jre_bank]
+  if { $bank eq "NULL" } {
+    jre_fail floorplan "no jre_bank master is loaded"
+  }
+  set width [$bank getWidth]
+  set height [$bank getHeight]
+
+  # Once the rows exist they name the site. Before that only the floorplan
+  # stage, which knows PLACE_SITE, asks.
+  set rows [[ord::get_db_block] getRows]
+  if { [llength $rows] > 0 } {
+    set site [[lindex $rows 0] getSite]
+  } else {
+    set site NULL
+    foreach lib [$db getLibs] {
+      if { $site eq "NULL" } {
+        set site [$lib findSite $::env(PLACE_SITE)]
+      }
+    }
+  }
+  if { $site eq "NULL" } {
+    jre_fail floorplan "no placement site found"
+  }
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set m5_pitch [[$tech findLayer M5] getPitchX]
+  set step [expr { $site_width * $m5_pitch / [jre_gcd $site_width $m5_pitch] }]
+
+  # Columns west to east, each channel the widest step multiple within the limit
+  set channel_limit [expr { round($::env(JRE_CHANNEL_UM) * $dbu) }]
+  set columns {}
+  set x [expr { ($channel_limit / $step) * $step }]
+  for { set column 0 } { $column < 4 } { incr column } {
+    lappend columns $x
+    set x [expr { (($x + $width + $channel_limit) / $step) * $step }]
+  }
+  set die_width $x
+
+  # Rows: south banks, spine, north banks
+  set spine_bottom [expr { (($height + $row_height - 1) / $row_height) * $row_height }]
+  set spine_limit [expr { round($::env(JRE_SPINE_UM) * $dbu) }]
+  set spine_top [expr { $spine_bottom + (($spine_limit + $row_height - 1) / $row_height) * $row_height }]
+  set die_height [expr { (($spine_top + $height + $row_height - 1) / $row_height) * $row_height }]
+  set north_y [expr { $die_height - $height }]
+
+  # The middle channel lies between columns 1 and 2
+  set middle_west [expr { [lindex $columns 1] + $width }]
+  set middle_east [lindex $columns 2]
+
+  return [dict create dbu $dbu step $step bank_width $width bank_height $height \
+    columns $columns south_y 0 north_y $north_y \
+    spine_bottom $spine_bottom spine_top $spine_top \
+    middle_west $middle_west middle_east $middle_east \
+    die_width $die_width die_height $die_height]
+}
+
+# Lower-left corner and orientation of u_bank0 to u_bank7. North banks are R0
+# with their pin edge (south) on the spine, south banks MX.
+proc jre_bank_place { geometry index } {
+  set x [lindex [dict get $geometry columns] [expr { $index % 4 }]]
+  if { $index < 4 } {
+    return [list $x [dict get $geometry north_y] R0]
+  }
+  return [list $x [dict get $geometry south_y] MX]
+}
+
+# Every cell of the pass-through unit belongs in the fence: its two stages
+# each way, the reset synchronizer of clk_pt and the gates on the outgoing
+# valid and credit.
+proc jre_fence_members { block } {
+  set unit $::env(JRE_PASSTHROUGH_INSTANCE)
+  set members {}
+  set flops 0
+  set area 0
+  foreach inst [$block getInsts] {
+    if { [string match "${unit}\[./\]*" [$inst getName]] } {
+      lappend members $inst
+      set master [$inst getMaster]
+      set area [expr { $area + double([$master getWidth]) * [$master getHeight] }]
+      if { [$master isSequential] } {
+        incr flops
+      }
+    }
+  }
+  if { $flops == 0 } {
+    jre_fail fence "no flop found under $unit"
+  }
+  return [list $members $area $flops]
+}
+
+# The fence spans the spine where the middle channel crosses it, and widens
+# symmetrically in steps until its cells fill at most JRE_FENCE_DENSITY.
+proc jre_fence_box { geometry area } {
+  set step [dict get $geometry step]
+  set bottom [dict get $geometry spine_bottom]
+  set top [dict get $geometry spine_top]
+  set west [dict get $geometry middle_west]
+  set east [dict get $geometry middle_east]
+  while { $area / (double($east - $west) * ($top - $bottom)) > $::env(JRE_FENCE_DENSITY) } {
+    incr west -$step
+    incr east $step
+  }
+  return [list $west $bottom $east $top]
+}
+
+proc jre_um { geometry value } {
+  return [format %.3f [expr { double($value) / [dict get $geometry dbu] }]]
+}

@@ -1,0 +1,120 @@
+TOP_CONFIG := flow/jre_top/config.mk
+TOP_WORK := $(BUILD)/flow/jre_top
+TOP_NETLIST = $(SYNTH_DIR)/jre_top/netlist.v
+TOP_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+TOP_BANK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/jre_bank.json"))["files"]))')
+
+# BANK VIEWS
+# TOP_BANK=placed takes the bank's placed database; TOP_BANK=shell takes a
+# stand-in with the bank's outline, pins, supply pins and a flop behind every
+# port, built from the RTL ports. Each source has its own results variant.
+TOP_BANK ?= placed
+TOP_BANK_DB_placed = $(BANK_RESULTS)/3_place.odb
+TOP_BANK_DB_shell = $(TOP_WORK)/bank_shell/jre_bank.odb
+TOP_VIEWS_placed = $(BUILD)/flow/jre_bank_abstract
+TOP_VIEWS_shell = $(TOP_WORK)/bank_shell
+TOP_VIEWS = $(abspath $(TOP_VIEWS_$(TOP_BANK)))
+TOP_VARIANT = $(if $(filter shell,$(TOP_BANK)),shell,base)
+TOP_RESULTS = $(TOP_WORK)/results/asap7/jre_top/$(TOP_VARIANT)
+TOP_LOGS = $(TOP_WORK)/logs/asap7/jre_top/$(TOP_VARIANT)
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/jre_top/$(TOP_VARIANT)
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+  FLOW_VARIANT=$(TOP_VARIANT) JRE_BANK_VIEWS=$(TOP_VIEWS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
+  DONT_USE_CELLS='$(BANK_DONT_USE)'
+
+.PHONY: top-bank-views top-floorplan top-place top-grt top-timing check-floorplan-top \
+  check-floorplan-top-bad top-clean
+
+# The bank's own flow settings give the kit files and corners of both
+# views, so the views always match the bank as it was built. Files of other
+# areas are made by recursive make, because their rules are read after this
+# file.
+$(TOP_WORK)/bank_settings.sh: $(BANK_CONFIG)
+	mkdir -p $(dir $@)
+	$(MAKE) --no-print-directory platform
+	$(BANK_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-SLOW_LIB_FILES \
+	  print-FAST_LIB_FILES print-SET_RC_TCL print-PLACE_SITE print-MAKE_TRACKS print-DIE_AREA \
+	  print-CORE_AREA print-HOLD_BUF_CELL | sed -n "s/^\([A-Z_]*\): \(.*\)$$/\1='\2'/p" > $@.new
+	test $$(wc -l < $@.new) -eq 11
+	mv $@.new $@
+
+# SHELL
+$(TOP_WORK)/bank_shell/ports.v: designs/jre_bank.json $(TOP_BANK_RTL) $(TOP_WORK)/bank_settings.sh
+	mkdir -p $(dir $@)
+	yosys -q -l $(dir $@)/ports.log -p "read_liberty -lib $(PLATFORM_COPY)/lib/NLDM/fakeram_256x64.lib; \
+	  read_slang $(TOP_BANK_RTL) --top jre_bank; blackbox jre_bank; \
+	  write_verilog -blackboxes $@"
+
+$(TOP_BANK_DB_shell): $(TOP_WORK)/bank_shell/ports.v $(TOP_WORK)/bank_settings.sh flow/jre_top/bank_shell.tcl \
+                      flow/common/pins.tcl flow/common/pdn.tcl
+	set -a; . $(TOP_WORK)/bank_settings.sh; set +a; \
+	JRE_CELL_LEFS="$$SC_LEF $$ADDITIONAL_LEFS" JRE_BANK_PORTS=$< JRE_BANK_DIE_AREA="$$DIE_AREA" \
+	JRE_BANK_CORE_AREA="$$CORE_AREA" JRE_BANK_HOOKS=$(CURDIR)/flow/common JRE_BANK_DB=$@ \
+	  $(TOP_OPENROAD) flow/jre_top/bank_shell.tcl > $(dir $@)/shell.log 2>&1 \
+	  || { grep -v 'ODB-0227\|PPL-0070' $(dir $@)/shell.log | tail -20; exit 1; }
+
+# ABSTRACT
+# One session per corner, the LEF from the slow one. The bank's functional
+# constraints are read without their driving cell.
+$(TOP_VIEWS)/jre_bank.lef: $(TOP_BANK_DB_$(TOP_BANK)) $(TOP_WORK)/bank_settings.sh flow/jre_top/bank_abstract.tcl \
+                           constraints/jre_bank/func.sdc constraints/jre_bank/scan_ports.sdc
+	mkdir -p $(TOP_VIEWS)
+	set -a; . $(TOP_WORK)/bank_settings.sh; set +a; \
+	for corner in slow fast; do \
+	  libs=SLOW_LIB_FILES; [ $$corner = fast ] && libs=FAST_LIB_FILES; \
+	  JRE_CELL_LEFS="$$SC_LEF $$ADDITIONAL_LEFS" JRE_LIB_FILES="$${!libs}" JRE_CORNER=$$corner \
+	  JRE_WRITE_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) JRE_ABSTRACT_DIR=$(TOP_VIEWS) \
+	  JRE_BANK_SDC="constraints/jre_bank/func.sdc constraints/jre_bank/scan_ports.sdc" \
+	  JRE_BANK_HOOKS=$(CURDIR)/flow/common JRE_BANK_DB=$< \
+	    $(TOP_OPENROAD) flow/jre_top/bank_abstract.tcl > $(TOP_VIEWS)/abstract_$$corner.log 2>&1 \
+	    || { grep -v 'ODB-0227' $(TOP_VIEWS)/abstract_$$corner.log | tail -20; exit 1; }; \
+	  grep '^jre ' $(TOP_VIEWS)/abstract_$$corner.log; \
+	done
+
+top-bank-views: $(TOP_VIEWS)/jre_bank.lef ## jre_bank LEF and slow and fast Liberty for the top (TOP_BANK=placed or shell)
+
+# TOP FLOW
+top-floorplan: $(TOP_VIEWS)/jre_bank.lef ## jre_top floorplan: die from the banks, pins, banks, fence, taps, power grid
+	$(MAKE) --no-print-directory $(TOP_NETLIST)
+	$(TOP_ORFS) floorplan
+	@grep -h '^jre ' $(TOP_LOGS)/1_*.log $(TOP_LOGS)/2_*.log
+
+top-place: top-floorplan ## jre_top through global and detailed placement
+	$(TOP_ORFS) place
+	@grep -h '^jre ' $(TOP_LOGS)/3_*.log
+
+top-grt: top-place ## jre_top global route, with the congestion at the west and east channels
+	$(TOP_ORFS) do-5_1_grt
+	$(TOP_OPENROAD) flow/jre_top/congestion.tcl
+
+top-clean: ## remove the jre_top flow results of the current TOP_BANK
+	rm -rf $(TOP_WORK)/*/asap7/jre_top/$(TOP_VARIANT)
+
+# FLOORPLAN CHECK
+TOP_CHECK_ODB = $(TOP_RESULTS)/3_place.odb
+
+$(TOP_WORK)/settings_$(TOP_VARIANT).txt: $(TOP_CONFIG)
+	mkdir -p $(dir $@)
+	$(TOP_ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER | sed -n 's/^\([A-Z_]*\): /\1=/p' > $@
+
+check-floorplan-top: $(TOP_CHECK_ODB) $(TOP_WORK)/settings_$(TOP_VARIANT).txt ## hold the placed jre_top to the floorplan: die, channels, banks, pin sides, fence, layers
+	FLOORPLAN_ODB=$< FLOW_SETTINGS=$(TOP_WORK)/settings_$(TOP_VARIANT).txt \
+	  $(TOP_OPENROAD) flow/jre_top/check_floorplan.tcl 2>&1 | grep -v 'ODB-0227' | tee $(TOP_WORK)/check_floorplan.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# The spoiled copy has a south bank turned R0, a bank moved 3 um into its
+# channel, a master pin on the west edge, a pass-through flop outside the
+# fence and a top routing layer of M8. Each must fail.
+check-floorplan-top-bad: $(TOP_CHECK_ODB) $(TOP_WORK)/settings_$(TOP_VARIANT).txt ## the jre_top floorplan check, expected to fail on a spoiled copy
+	mkdir -p $(TOP_WORK)/bad
+	SOURCE_ODB=$< BAD_ODB=$(TOP_WORK)/bad/placed.odb $(TOP_OPENROAD) tests/cases/floorplan_bad_top.tcl \
+	  > $(TOP_WORK)/bad/spoil.log 2>&1 || { tail -20 $(TOP_WORK)/bad/spoil.log; exit 1; }
+	sed 's/^MAX_ROUTING_LAYER=.*/MAX_ROUTING_LAYER=M8/' $(TOP_WORK)/settings_$(TOP_VARIANT).txt > $(TOP_WORK)/bad/settings.txt
+	! FLOORPLAN_ODB=$(TOP_WORK)/bad/placed.odb FLOW_SETTINGS=$(TOP_WORK)/bad/settings.txt \
+	  $(TOP_OPENROAD) flow/jre_top/check_floorplan.tcl > $(TOP_WORK)/bad/check.log 2>&1
+	@for miss in 'orientation u_bank5' 'channel between columns 2 and 3' 'pin sides' \
+	             'pass-through stages' 'routing layer MAX'; do \
+	  grep -q "^FAIL $$miss" $(TOP_WORK)/bad/check.log || { echo "the check missed: $$miss"; exit 1; }; \
+	done
+	@echo "check_floorplan jre_top failed on the spoiled copy as expected"
