@@ -469,8 +469,8 @@ Bank ports
 ----------
 
 ``jre_bank`` is clocked by ``clk_core`` alone. All its outputs come straight
-from flops, and it registers all its inputs but the clock, the reset and the
-scan ports.
+from flops, and it registers all its inputs but the clock, the reset, the
+scan ports and ``ev_ready``, which the top must drive straight from a flop.
 
 .. list-table::
    :header-rows: 1

@@ -593,8 +593,10 @@ only to its two stages. ``test_mode`` and ``scan_en`` are constant in ``func``.
 Bank boundary budget
 """"""""""""""""""""
 
-A bank registers every input but its clock, reset and scan ports, and drives
-every output from a flop. The bank's own constraints therefore give it a small
+A bank registers every input but its clock, reset, scan ports and
+``ev_ready``, and drives every output from a flop. ``ev_ready`` enables the
+eviction output register directly, because a registered ready would offer
+an evicted line a second time. The bank's own constraints therefore give it a small
 fixed share of each crossing:
 
 - input and output delay of 850 ps on ``clk_core`` for every bank port but the
@@ -605,7 +607,10 @@ fixed share of each crossing:
 
 The top then has 850 ps, 68 % of the cycle, for the driving flop's clock to
 output or the receiving flop's setup, the spine wire of up to 300 um, and the
-skew between the top's and the bank's clock trees. Flat timing over both
+skew between the top's and the bank's clock trees. The exception is
+``ev_ready``, which the top drives straight from the skid register of its
+merge stage: it gets 500 ps outside the bank and 750 ps inside, where it
+fans out to the enables of the eviction output register. Flat timing over both
 netlists checks the sum, since each level alone sees only its own share.
 
 Test plan

@@ -35,9 +35,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
 set bank_inputs [get_ports {bank_id[*] dsp_valid[*] dsp_rec0[*] dsp_rec1[*] dsp_page_end dsp_mark
-                            cmt_valid cmt_apply ev_ready wr_valid ctl_flush}]
+                            cmt_valid cmt_apply wr_valid ctl_flush}]
 set_input_delay {*}$core -max 850 $bank_inputs
 set_input_delay {*}$core -min 0 $bank_inputs
+
+# ev_ready is the one input that the bank uses before a register, because a
+# registered ready would offer an evicted line twice. The top drives it straight
+# from the skid register of its merge stage, so it needs only clock-to-output
+# and the spine wire, and the bank keeps 750 ps for the buffer's load enables.
+set_input_delay {*}$core -max 500 [get_ports ev_ready]
+set_input_delay {*}$core -min 0 [get_ports ev_ready]
 
 set bank_outputs [get_ports {dsp_credit[*] ev_valid ev_line[*] ev_data[*] ev_mask[*]
                              ctl_ready ctl_idle ctl_first_write ctl_applied ctl_buffer_full}]
