@@ -320,7 +320,7 @@ page after it, including beats of the next page that were accepted before
 is flushed so that every dirty entry reaches DRAM, and every write response is
 collected. STATUS then shows DONE with the end reason, LAST_SEQ the sequence
 of the last applied journal page (or the snapshot's sequence if there is
-none), and IRQ.DONE is set. The first cause is the end reason; a write error
+none, or 0 if snapshot page 0 never verified), and IRQ.DONE is set. The first cause is the end reason; a write error
 after a page end changes it to WRITE_ERROR. After DONE the engine takes a new
 START.
 

@@ -47,6 +47,12 @@ module jre_evict_merge #(
   logic [WIDTH-1:0] north_word;
   logic [WIDTH-1:0] south_word;
   logic [WIDTH-1:0] in_word;
+  logic             north_held;
+  logic             south_held;
+  logic             north_take;
+  logic             south_take;
+  logic             north_clk;
+  logic             south_clk;
 
   logic             out_valid;
   logic [WIDTH-1:0] out_word;
@@ -61,7 +67,7 @@ module jre_evict_merge #(
 
   // ROUND-ROBIN GRANT
 
-  assign request = {south_ev_valid, north_ev_valid, up_valid};
+  assign request = {south_held, north_held, up_valid};
 
   always_comb begin
     grant = 3'b000;
@@ -90,8 +96,49 @@ module jre_evict_merge #(
   assign push = accept & (|request);
 
   assign up_ready = accept & grant[0];
-  assign north_ev_ready = accept & grant[1];
-  assign south_ev_ready = accept & grant[2];
+
+  // BANK INPUT ENTRIES
+  // Each bank's request is taken into an entry of its own, and the bank's
+  // ready is that entry's empty flag. A bank enables its eviction register
+  // with ev_ready directly, so the ready must come straight from a flop and
+  // never from the grant, which would close a loop over the spine.
+  assign north_ev_ready = !north_held;
+  assign south_ev_ready = !south_held;
+  assign north_take = north_ev_valid & !north_held;
+  assign south_take = south_ev_valid & !south_held;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      north_held <= 1'b0;
+      south_held <= 1'b0;
+    end
+    else begin
+      north_held <= north_take | (north_held & !(accept & grant[1]));
+      south_held <= south_take | (south_held & !(accept & grant[2]));
+    end
+  end
+
+  jre_clock_gate u_north_gate (
+    .clk         (clk_core),
+    .enable      (north_take | ~core_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (north_clk)
+  );
+
+  always_ff @(posedge north_clk) begin
+    north_word <= {NORTH_ID, north_ev_mask, north_ev_line, north_ev_data};
+  end
+
+  jre_clock_gate u_south_gate (
+    .clk         (clk_core),
+    .enable      (south_take | ~core_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (south_clk)
+  );
+
+  always_ff @(posedge south_clk) begin
+    south_word <= {SOUTH_ID, south_ev_mask, south_ev_line, south_ev_data};
+  end
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -105,8 +152,6 @@ module jre_evict_merge #(
   // SELECTED REQUEST
 
   assign up_word = {up_id, up_mask, up_line, up_data};
-  assign north_word = {NORTH_ID, north_ev_mask, north_ev_line, north_ev_data};
-  assign south_word = {SOUTH_ID, south_ev_mask, south_ev_line, south_ev_data};
 
   assign in_word = ({WIDTH{grant[0]}} & up_word)
                  | ({WIDTH{grant[1]}} & north_word)
@@ -164,7 +209,7 @@ module jre_evict_merge #(
   assign down_line = out_word[WIDTH-9 -: 30];
   assign down_data = out_word[127:0];
 
-  assign idle = !out_valid & !skid_valid;
+  assign idle = !out_valid & !skid_valid & !north_held & !south_held;
 
   // CHECKS
 

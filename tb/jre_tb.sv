@@ -873,7 +873,11 @@ module jre_tb;
     if (write_errors && model_last_seq_known) begin
       logic [31:0] applied;
       applied = value - model_snapshot_seq;
-      if (value != model_snapshot_seq && (applied > good_journal.size() || applied == 0)) begin
+      // An error taken before snapshot page 0 verified leaves LAST_SEQ at 0
+      if (value == 32'd0) begin
+        applied = 0;
+      end
+      else if (value != model_snapshot_seq && (applied > good_journal.size() || applied == 0)) begin
         fail($sformatf("LAST_SEQ %h outside the good pages sent (%h to %h)", value, model_snapshot_seq,
                        model_last_seq));
         applied = 0;
