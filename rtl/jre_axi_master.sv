@@ -14,6 +14,7 @@ module jre_axi_master
   input  logic [127:0] req_data,
   input  logic [3:0]   req_mask,
   input  logic [3:0]   req_id,
+  input  logic         snapshot_idle,   // no snapshot write queued, in the chain or unanswered
 
   output logic [3:0]   m_axi_awid,
   output logic [39:0]  m_axi_awaddr,
@@ -75,8 +76,11 @@ module jre_axi_master
   assign next_id = next_word[WIDTH-37 -: 4];
 
   // Journal writes wait until every snapshot write has its response. The
-  // snapshot count is also kept from wrapping.
-  assign next_allowed = (next_id == SNAPSHOT_WRITER_ID) ? (snap_outstanding != '1) : (snap_outstanding == '0);
+  // writer's own idle also covers snapshot writes still in the merge
+  // stages, which a bank eviction entering further east could overtake.
+  // The snapshot count is also kept from wrapping.
+  assign next_allowed = (next_id == SNAPSHOT_WRITER_ID) ? (snap_outstanding != '1)
+                                                        : (snap_outstanding == '0) & snapshot_idle;
 
   // AW AND W TOGETHER
   // Both channels are loaded in one cycle and each is held until its own

@@ -700,6 +700,7 @@ module jre_top (
     .req_data        (chain_data[4]),
     .req_mask        (chain_mask[4]),
     .req_id          (chain_id[4]),
+    .snapshot_idle   (snapshot_idle),
     .m_axi_awid      (m_axi_awid),
     .m_axi_awaddr    (m_axi_awaddr),
     .m_axi_awvalid   (m_axi_awvalid),

@@ -86,6 +86,10 @@ module tb_axi_master;
   int responses_by_id [0:8];
   int wr_valid_by_id [0:8];
   int snapshot_pending = 0;
+  logic snapshot_idle;
+
+  // The writer is idle once every snapshot write it issued is answered
+  assign snapshot_idle = (snapshot_pending == 0);
   int hold_cycles = 0;
   int journal_offers = 0;
 
