@@ -17,3 +17,33 @@ sdc = ["constraints/jre_bank/shift.sdc", "constraints/jre_bank/scan_ports.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+
+# Port budgets of the bank's own boundary (the specification, section Bank
+# boundary budget). ev_ready alone is used before a register.
+[[timing.port]]
+name = "ev_ready"
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.85]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
