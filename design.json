@@ -90,7 +90,8 @@
   "spec": "doc/specification.rst",
   "model": "model/jre_ref.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "jre_bank"
   ],
   "platform": "asap7",
   "flow": {

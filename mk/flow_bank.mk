@@ -5,8 +5,10 @@ BANK_RESULTS := $(BANK_WORK)/results/asap7/jre_bank/$(BANK_VARIANT)
 BANK_LOGS := $(BANK_WORK)/logs/asap7/jre_bank/$(BANK_VARIANT)
 
 # The project's synthesis settings go on the command line, where the
-# platform cannot overwrite DONT_USE_CELLS.
-BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
+# platform cannot overwrite DONT_USE_CELLS. ORFS runs with -j1 because its
+# stage rules are not safe under a parallel make (under make ci -j3 the
+# floorplan stage found no rule for 2_1_floorplan.sdc).
+BANK_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
   FLOW_VARIANT=$(BANK_VARIANT) $(SYNTH_SETTINGS)
 BANK_CHECK = openroad -exit -no_splash -threads 4
 

@@ -28,7 +28,7 @@ $(SIZING_DIR)/%/config.mk: designs/jre_bank.json mk/sizing.mk $(call DESIGN_FILE
 
 $(SIZING_DIR)/%/report.txt: $(SIZING_DIR)/%/config.mk $(PLATFORM_STAMP) $(SYNTH_HOOKS) scripts/synth_report.py
 	rm -rf $(SIZING_DIR)/$*/results $(SIZING_DIR)/$*/logs $(SIZING_DIR)/$*/reports $(SIZING_DIR)/$*/objects
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SIZING_DIR)/$*/config.mk \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SIZING_DIR)/$*/config.mk \
 	  WORK_HOME=$(SIZING_DIR)/$* $(SYNTH_SETTINGS) $(SIZING_DIR)/$*/results/asap7/jre_bank/base/1_2_yosys.v \
 	  > $(SIZING_DIR)/$*/synth.log 2>&1 || { tail -30 $(SIZING_DIR)/$*/synth.log; exit 1; }
 	python3 scripts/synth_report.py --top jre_bank --netlist $(SIZING_DIR)/$*/results/asap7/jre_bank/base/1_2_yosys.v \

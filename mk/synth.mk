@@ -46,7 +46,7 @@ $(SYNTH_DIR)/$(1)/config.mk: $(2) mk/synth.mk
 $(SYNTH_DIR)/$(1)/netlist.v: $(SYNTH_DIR)/$(1)/config.mk $(PLATFORM_STAMP) $(SYNTH_HOOKS) \
                              constraints/$(1)/func.sdc $(call DESIGN_FILES,$(2))
 	rm -rf $(SYNTH_DIR)/$(1)/results $(SYNTH_DIR)/$(1)/logs $(SYNTH_DIR)/$(1)/reports $(SYNTH_DIR)/$(1)/objects
-	$$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SYNTH_DIR)/$(1)/config.mk \
+	$$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SYNTH_DIR)/$(1)/config.mk \
 	  WORK_HOME=$(SYNTH_DIR)/$(1) $$(SYNTH_SETTINGS) $(SYNTH_DIR)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
 	  > $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
 	cp $(SYNTH_DIR)/$(1)/results/asap7/$(1)/base/1_2_yosys.v $$@
