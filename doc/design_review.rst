@@ -6,7 +6,8 @@ had only the requirements and the plan. They worked ordinary traffic, limits,
 errors, mode changes and budgets through it, and reported only faults that they
 could show with a failing case. Each finding was fixed in the plan unless the
 fix column gives the reason for none. A second reading of the fixed plan found
-the three R2 rows.
+the three R2 rows. The I rows were found later, during design, by the
+Murphi models, the testbench, the flow and reading the RTL.
 
 The covering runs are named as in the specification, section Test plan: the
 testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
@@ -190,3 +191,44 @@ testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
      - ``reset_alone`` with a core reset during AXI4-Lite traffic and each
        reset in each cycle of a control transfer, and the sign-off crossing
        check
+   * - I-1
+     - serious
+     - Found by the Murphi message model. At the end of replay the dispatcher
+       had to close the open page with a page end, but a bank whose boundary
+       entries were all held by pages without a verdict had no credit, and
+       the drop verdicts that would free one were sent only after the close.
+       The replay never reached DONE.
+     - The dispatcher keeps a reserve of three beats (six slots and three
+       boundary entries in every bank) below its ``tready`` threshold, so
+       the closing page end never waits for a credit.
+     - ``jre_messages`` with the fixed order, ``torn`` with a following page,
+       the engine unit bench with boundary credits at zero
+   * - I-2
+     - moderate
+     - Found by the testbench. A STATUS read right after a START could still
+       return the previous replay's DONE, because START takes a few control
+       cycles to reach the core, so firmware that polls for DONE would read
+       IRQ.DONE before the new replay had ended.
+     - STATUS.STATE reads BUSY from the write of START until the core has
+       taken or refused it.
+     - ``reset_alone``, ``snapshot``
+   * - I-3
+     - moderate
+     - Found at bank placement. The bank enables its eviction output register
+       with ``ev_ready`` directly, and the merge stage derived that ready from
+       its grant, which depends on the banks' ``ev_valid``. The path closed a
+       loop over the spine and missed setup by 70 ps inside the bank alone.
+     - Each merge stage takes a bank's request into an entry of its own, and
+       the bank's ready is that entry's empty flag, so it comes from a flop.
+       The bank budget of ``ev_ready`` is 500 ps outside and 750 ps inside.
+     - the merge unit bench, bank placement, flat timing (not yet run)
+   * - I-4
+     - moderate
+     - Found by reading the top's RTL. The AXI master held journal writes only
+       while snapshot writes that had reached it were unanswered. A snapshot
+       write still in a west merge stage during a long DRAM stall could be
+       overtaken by a bank eviction entering further east.
+     - The master also waits for the snapshot writer's idle, which counts
+       each write from issue to response.
+     - the DRAM model's check that no journal write is offered while
+       snapshot writes are unanswered, ``jre_messages``
