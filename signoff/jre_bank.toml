@@ -47,3 +47,12 @@ input_ns = [0.0, 0.85]
 output_ns = [0.0, 0.85]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# SCAN
+# The chains are stitched in layout. Functional checks hold the test inputs
+# low; shift and capture are tested by the project's scan shift simulation.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties the scan outputs low"

@@ -62,6 +62,7 @@ module jre_dram_model
   int snapshot_b_count = 0;
   int errors_given = 0;
   int snapshot_outstanding = 0;
+  int responses_due = 0;              // addresses taken whose response is not given yet
   bit journal_seen = 1'b0;
   int fault_count = 0;
   string fault_text = "";
@@ -191,6 +192,7 @@ module jre_dram_model
       response_queue[id].delete();
     end
     snapshot_outstanding = 0;
+    responses_due = 0;
     aw_handshakes = 0;
     w_handshakes = 0;
     aw_stalled = 1'b0;
@@ -247,6 +249,7 @@ module jre_dram_model
         check_address(m_axi_awid, m_axi_awaddr);
         aw_queue.push_back('{id: m_axi_awid, address: m_axi_awaddr, cycle: cycle});
         aw_handshakes++;
+        responses_due++;
         if (m_axi_awid == SNAPSHOT_ID) begin
           snapshot_aw_count++;
           snapshot_outstanding++;
@@ -312,6 +315,7 @@ module jre_dram_model
           errors_given++;
           error_line[longint'(current.address >> 4)] = 1'b1;
         end
+        responses_due--;
         if (current.id == SNAPSHOT_ID) begin
           snapshot_outstanding--;
           snapshot_b_count++;

@@ -428,6 +428,11 @@ module jre_tb;
     reg_read(REG_LAT_MAX, counters.latency_max);
     reg_read(REG_CNT_BUFFER_FULL, counters.buffer_full);
     reg_read(REG_CNT_DROPPED, counters.dropped);
+
+    // One snapshot holds both, and the largest can never be below the last
+    if (counters.latency_last > counters.latency_max) begin
+      fail($sformatf("LAT_LAST %0d above LAT_MAX %0d", counters.latency_last, counters.latency_max));
+    end
   endtask
 
   // REPLAY CONTEXT
@@ -830,6 +835,10 @@ module jre_tb;
     forever begin
       read_status(state, end_reason, ready);
       if (state == STATE_DONE) begin
+        // DONE promises that every write response has been collected
+        if (u_dram.responses_due != 0) begin
+          fail($sformatf("replay %0d DONE with %0d write responses still to come", replay_count, u_dram.responses_due));
+        end
         done = 1'b1;
         return;
       end
