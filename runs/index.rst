@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup at the slow
+corner (SS, 0.63 V, 100 C) with 5 % derates and the specification's
+uncertainty, ideal clocks before the tree. Hold is with ideal clocks before
+any hold repair. Overflow and DRC need routing and are empty until then.
+
+==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================
+date        level                  stage reached    WNS (ps)    TNS (ps)  hold      overflow  DRC    area                        record
+==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================
+2026-12-23  jre_bank, 8 entries    synthesis                                                         8,608 cells, 1,220 um2      first synthesis
+2026-12-23  jre_top                synthesis                                                         18,732 cells, 2,743 um2     first synthesis
+2026-12-23  jre_bank, 4 to 16      synthesis                                                         6,644 to 12,924 cells       coalescing-buffer sizing
+2026-12-23  jre_bank               detailed place   -69.8       -1,613                               14,346 inst., 50.9 %        bank through placement, first run
+2026-12-23  jre_bank (5faa32c)     detailed place   +129.0      0           -10.7                    14,344 inst., 51 %          bank through placement, second run
+2026-12-23  jre_top (5faa32c)      synthesis                                                         20,277 cells, 3,138 um2     make ci
+==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================
