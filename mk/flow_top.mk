@@ -84,9 +84,29 @@ top-place: top-floorplan ## jre_top through global and detailed placement
 	$(TOP_ORFS) place
 	@grep -h '^jre ' $(TOP_LOGS)/3_*.log
 
-top-grt: top-place ## jre_top global route, with the congestion at the west and east channels
-	$(TOP_ORFS) do-5_1_grt
-	$(TOP_OPENROAD) flow/jre_top/congestion.tcl
+# TIMING AND CONGESTION OF THE PLACED TOP
+# Both read 3_place.odb in a session of their own: timing with the slow
+# corner alone and the functional SDCs, global routing before any clock
+# tree, so the channels can be judged at placement.
+$(TOP_WORK)/lib_settings_$(TOP_VARIANT).sh: $(TOP_CONFIG)
+	mkdir -p $(dir $@)
+	$(TOP_ORFS) print-SLOW_LIB_FILES print-SET_RC_TCL print-FASTROUTE_TCL \
+	  | sed -n "s/^\([A-Z_]*\): \(.*\)$$/\1='\2'/p" > $@
+
+top-timing: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/lib_settings_$(TOP_VARIANT).sh ## slow-corner setup and hold of the placed jre_top, func mode
+	set -a; . $(TOP_WORK)/lib_settings_$(TOP_VARIANT).sh; set +a; \
+	JRE_LIB_FILES="$$SLOW_LIB_FILES" JRE_ODB=$< JRE_REPORT=$(TOP_REPORTS)/3_place_slow_func.rpt \
+	JRE_SDC="constraints/jre_top/func.sdc constraints/jre_top/scan_ports.sdc" \
+	  $(TOP_OPENROAD) flow/jre_top/timing.tcl > $(TOP_LOGS)/3_place_timing.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/3_place_timing.log; exit 1; }
+	@grep '^jre ' $(TOP_LOGS)/3_place_timing.log
+
+top-grt: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/lib_settings_$(TOP_VARIANT).sh ## global route of the placed jre_top and the overflow in the west and east channels
+	set -a; . $(TOP_WORK)/lib_settings_$(TOP_VARIANT).sh; set +a; \
+	JRE_ODB=$< JRE_CONGESTION_REPORT=$(TOP_REPORTS)/3_place_congestion.rpt JRE_GUIDES=$(TOP_RESULTS)/3_place.guide \
+	  $(TOP_OPENROAD) flow/jre_top/congestion.tcl > $(TOP_LOGS)/3_place_grt.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/3_place_grt.log; exit 1; }
+	@grep '^jre ' $(TOP_LOGS)/3_place_grt.log
 
 top-clean: ## remove the jre_top flow results of the current TOP_BANK
 	rm -rf $(TOP_WORK)/*/asap7/jre_top/$(TOP_VARIANT)

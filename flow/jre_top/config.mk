@@ -43,6 +43,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(JRE_BANK_VIEWS)/jre_bank_fast.lib
 # long wires: 450 / 18.2 = 24.7 um, taken as 26 um.
 export JRE_CHANNEL_UM = 12
 export JRE_SPINE_UM = 26
+
+# Two rows along the north and south die edges stay outside the core. A
+# rail on the die edge loses its vias, and pdngen also drops the via stacks
+# of the next rail under the edge pins (PDN-0195), which left cells there
+# unpowered. Removing those rows instead breaks the detailed placer's row
+# grid (DPL-0008, DPL-0011).
+export JRE_EDGE_ROWS = 2
 export PRE_FLOORPLAN_TCL = $(JRE_TOP_HOOKS)/die.tcl
 export IO_CONSTRAINTS = $(JRE_TOP_HOOKS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(JRE_TOP_HOOKS)/banks.tcl
@@ -78,6 +85,7 @@ export JRE_M7_STRAP_PITCH = 5.4
 export JRE_M7_STRAP_OFFSET = 1.35
 export PDN_TCL = $(JRE_TOP_HOOKS)/pdn.tcl
 export POST_PDN_TCL = $(JRE_HOOKS)/pdn_checks.tcl
+export PRE_FINAL_REPORT_TCL = $(JRE_TOP_HOOKS)/layer_rc.tcl
 
 # PLACEMENT
 # About 2,000 um2 of cells in 30,000 um2 of spine and channels. A density of

@@ -55,19 +55,22 @@ proc jre_top_geometry {} {
   }
   set die_width $x
 
-  # Rows: south banks, spine, north banks
-  set spine_bottom [expr { (($height + $row_height - 1) / $row_height) * $row_height }]
+  # Rows: edge margin, south banks, spine, north banks, edge margin
+  set margin [expr { $::env(JRE_EDGE_ROWS) * $row_height }]
+  set south_y $margin
+  set spine_bottom [expr { $south_y + (($height + $row_height - 1) / $row_height) * $row_height }]
   set spine_limit [expr { round($::env(JRE_SPINE_UM) * $dbu) }]
   set spine_top [expr { $spine_bottom + (($spine_limit + $row_height - 1) / $row_height) * $row_height }]
-  set die_height [expr { (($spine_top + $height + $row_height - 1) / $row_height) * $row_height }]
-  set north_y [expr { $die_height - $height }]
+  set core_top [expr { (($spine_top + $height + $row_height - 1) / $row_height) * $row_height }]
+  set north_y [expr { $core_top - $height }]
+  set die_height [expr { $core_top + $margin }]
 
   # The middle channel lies between columns 1 and 2
   set middle_west [expr { [lindex $columns 1] + $width }]
   set middle_east [lindex $columns 2]
 
   return [dict create dbu $dbu step $step bank_width $width bank_height $height \
-    columns $columns south_y 0 north_y $north_y \
+    columns $columns south_y $south_y north_y $north_y core_bottom $margin core_top $core_top \
     spine_bottom $spine_bottom spine_top $spine_top \
     middle_west $middle_west middle_east $middle_east \
     die_width $die_width die_height $die_height]

@@ -29,8 +29,9 @@ proc jre_ports { block patterns } {
 }
 
 # M7 STRAPS
-# Pins on M7 keep one track clear of the power straps that pdn.tcl draws
-# there, VDD and VSS alternating every half pitch.
+# Pins under the M7 power straps that pdn.tcl draws (VDD and VSS alternating
+# every half pitch) would meet the straps or their via stacks, so every pin
+# over a strap channel keeps one M7 track clear of them.
 set m7 [$tech findLayer M7]
 set strap_width [expr { round($::env(JRE_M7_STRAP_WIDTH) * $dbu) }]
 set strap_half_pitch [expr { round($::env(JRE_M7_STRAP_PITCH) * $dbu / 2) }]
@@ -44,8 +45,6 @@ proc jre_clear_of_straps { x } {
 }
 
 # TRACK SLOTS
-# Slots are every other track of a layer, so neighbouring pins on one layer
-# always have a free track between them.
 proc jre_slots { block layer_name low high } {
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
@@ -55,13 +54,9 @@ proc jre_slots { block layer_name low high } {
     set tracks [$grid getGridY]
   }
   set slots {}
-  set take 1
   foreach track $tracks {
     if { $track >= $low && $track <= $high } {
-      if { $take } {
-        lappend slots [list $track $layer_name]
-      }
-      set take [expr { !$take }]
+      lappend slots [list $track $layer_name]
     }
   }
   return $slots
@@ -124,13 +119,15 @@ foreach edge {west east} centre_group {s_axis_* m_axi_*} {
 # PASS-THROUGH IN THE MIDDLE CHANNEL
 # The bus crosses the die straight down the middle channel on M3, M5 and M7,
 # so each north pin and its south twin take the same slot. The clock and
-# reset of each edge sit in the middle of their group.
+# reset of each edge sit in the middle of their group. No slot lies under
+# an M7 strap, because the channel's rows are joined to the straps by via
+# stacks through M3 to M6 that would stop a straight wire.
 set channel_low [expr { [dict get $geometry middle_west] + $edge_margin / 2 }]
 set channel_high [expr { [dict get $geometry middle_east] - $edge_margin / 2 }]
 set slots {}
 foreach layer_name {M3 M5 M7} {
   foreach slot [jre_slots $block $layer_name $channel_low $channel_high] {
-    if { $layer_name ne "M7" || [jre_clear_of_straps [lindex $slot 0]] } {
+    if { [jre_clear_of_straps [lindex $slot 0]] } {
       lappend slots $slot
     }
   }
