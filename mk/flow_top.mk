@@ -19,9 +19,12 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/jre_top/$(TOP_VARIANT)
 TOP_LOGS = $(TOP_WORK)/logs/asap7/jre_top/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/jre_top/$(TOP_VARIANT)
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+# The project's synthesis settings go on the command line, where the
+# platform cannot overwrite DONT_USE_CELLS, and ORFS runs with -j1, as for
+# the bank.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   FLOW_VARIANT=$(TOP_VARIANT) JRE_BANK_VIEWS=$(TOP_VIEWS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
-  DONT_USE_CELLS='$(BANK_DONT_USE)'
+  $(SYNTH_SETTINGS)
 
 .PHONY: top-bank-views top-floorplan top-place top-grt top-timing check-floorplan-top \
   check-floorplan-top-bad top-clean
@@ -90,7 +93,8 @@ top-place: top-floorplan ## jre_top through global and detailed placement
 # tree, so the channels can be judged at placement.
 $(TOP_WORK)/lib_settings_$(TOP_VARIANT).sh: $(TOP_CONFIG)
 	mkdir -p $(dir $@)
-	$(TOP_ORFS) print-SLOW_LIB_FILES print-SET_RC_TCL print-FASTROUTE_TCL \
+	$(TOP_ORFS) print-SLOW_LIB_FILES print-SET_RC_TCL print-FASTROUTE_TCL print-MIN_ROUTING_LAYER \
+	  print-MAX_ROUTING_LAYER print-MIN_CLK_ROUTING_LAYER \
 	  | sed -n "s/^\([A-Z_]*\): \(.*\)$$/\1='\2'/p" > $@
 
 top-timing: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/lib_settings_$(TOP_VARIANT).sh ## slow-corner setup and hold of the placed jre_top, func mode

@@ -31,8 +31,13 @@ place_pin -pin_name m_axi_awvalid -layer M4 -location {0 50} -pin_size {0.2 0.02
   -force_to_die_boundary
 
 # FENCE
-set flop [find_inst $block {u_passthrough*data_second*}]
-[$flop getGroup] removeInst $flop
+set group [lindex [[$block findRegion pass_through] getGroups] 0]
+foreach inst [$group getInsts] {
+  if { [[$inst getMaster] isSequential] } {
+    set flop $inst
+  }
+}
+$group removeInst $flop
 $flop setLocation [expr { 100 * $dbu }] [expr { 80 * $dbu }]
 
 write_db $::env(BAD_ODB)
