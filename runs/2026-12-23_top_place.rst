@@ -1,5 +1,5 @@
-jre_top to global placement
-===========================
+jre_top through placement
+=========================
 
 The top was taken through floorplan and global placement with ``make
 top-place``, on the placed bank's abstract (LEF and one Liberty view a
@@ -36,3 +36,30 @@ check on a placed database. The run is recorded as failed; the next run
 needs the spine's height derived again from the placed cell area, repeater
 stages on the long spine paths (the latency budget keeps two spare edges),
 and the edge-row supply connection.
+
+Second run (commit f03cf3a)
+---------------------------
+
+Fixes: the pass-through stages are placed as an array by script under a
+blockage during global placement and fenced afterwards, the edge rows that
+lost their rail vias (PDN-0195) are kept out of the core, and the flow takes
+the project's synthesis settings. ``make top-place``, ``make
+check-floorplan-top`` (53 checks, 0 failed) and its bad case, ``make
+top-timing`` and ``make top-grt`` were run.
+
+================================  ==============  ==============
+figure                            first run       second run
+================================  ==============  ==============
+stage reached                     global place    detailed place
+top cells (banks excluded)        20,277 synth    22,332 placed
+global-route overflow             44.9 % (est.)   0 (routed, no tree)
+worst setup, func, slow           -1,125 (est.)   -387 ps
+TNS                                               -1,350 ps
+worst hold (ideal clocks)                         +10 ps
+================================  ==============  ==============
+
+The worst paths start at ``u_core_reset_sync.stage_second_n`` and end at
+``m_axi_wvalid`` (-387 ps), ``m_axi_awvalid`` (-326 ps) and ``m_axi_bready``
+(-258 ps): one synchronizer output gates east-edge outputs 800 um away. Not
+run: the shift-mode view, the clock tree and later stages, the top's IR
+drop and ``signoff --early`` on the placed top.

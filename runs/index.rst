@@ -16,4 +16,5 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-23  jre_bank (5faa32c)     detailed place   +129.0      0           -10.7                    14,344 inst., 51 %          bank through placement, second run
 2026-12-23  jre_top (5faa32c)      synthesis                                                         20,277 cells, 3,138 um2     make ci
 2026-12-23  jre_top                global place     -1,125 est                       44.9 %              815.2 x 179.6 um die        top to global placement, failed
+2026-12-23  jre_top (f03cf3a)      detailed place   -387        -1,350      +10       0                  22,332 top cells            top to global placement, second run
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================

@@ -39,7 +39,7 @@ gate-level run has been made yet.
 | SLVT share | at most 28 % | bank 7.8 %, top 6.3 % (synthesis) | make ci at 5faa32c |
 | bank outline | about 2.5:1, 52 % once routed | 189.05 x 76.68 um (2.47:1), 51 % placed | runs/2026-12-23_bank_place.rst |
 | bank setup slack at 1.25 ns, slow corner, placed | within about 5 % of the period | +129 ps, TNS 0 (ideal clocks) | runs/2026-12-23_bank_place.rst |
-| top placement | placed at full size | global placement only: 815.2 x 179.6 um die, eight banks placed, 45 % of tiles overflowed, estimated worst slack -1.1 ns; detailed placement stops on edge-row supply pins (PSM-0069) | runs/2026-12-23_top_place.rst |
+| top placement | placed at full size, setup within about 5 % | placed through detailed placement: 815.2 x 180.6 um die, 22,332 top cells, 0 global-route overflow; func setup at the slow corner -387 ps (TNS -1.35 ns) from the core reset synchronizer to east-edge outputs | runs/2026-12-23_top_place.rst, second run |
 | withdrawn fakeram_256x128 | none at any level | none in 75 files read | make ci at 5faa32c |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff --only mutants at 5de4ba7, runs/2026-12-23_function.rst |
 | coverage | 90 % of lines and branches | 99.8 % of lines, 99.3 % of branches | signoff --only coverage at 2ccc71a (not in CI) |
@@ -124,12 +124,11 @@ Closed in this stage:
 
 Open:
 
-- The top is not placed: its global placement overflows the spine (45 % of
-  tiles) with an estimated worst slack of -1.1 ns, and detailed placement
-  stops on unconnected supply pins of the edge rows. The top's floorplan,
-  pins, bank placement, fence and grid scripts exist; the spine's
-  congestion and the long spine paths are the next work
-  (runs/2026-12-23_top_place.rst).
+- The placed top misses setup by 387 ps at the slow corner: one core reset
+  synchronizer drives the whole core's reset and gates the AXI4 valids on
+  the east edge 800 um away. It needs local copies of the synchronized reset
+  (runs/2026-12-23_top_place.rst). The pass-through fence is placed by
+  script, because the placer diverged on a fence beside the fixed banks.
 - Mutant survivors 14, 18, 19 and 95 (runs/2026-12-23_function.rst). The
   bars pass, but each is a weakness of the testbench: 14 needs a run with
   `test_mode` high, and 18, 19 and 95 sit on logic that other logic already
