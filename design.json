@@ -3,6 +3,7 @@
   "files": [
     "rtl/jre_pkg.sv",
     "rtl/jre_reset_sync.sv",
+    "rtl/jre_reset_tree.sv",
     "rtl/jre_sync.sv",
     "rtl/jre_clock_gate.sv",
     "rtl/jre_sram_256x64.sv",

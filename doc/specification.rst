@@ -307,6 +307,15 @@ once and rises two edges of its clock after the port is released. Every other
 flop has a synchronous reset from that output, because the ASAP7 scan flops
 have no reset pin. Each bank synchronizes ``rst_core_n`` itself.
 
+In the top the core synchronizer does not drive the units itself. A
+``jre_reset_tree`` gives each of the twelve units that the core reset clears
+its own copy: one more flop with the same asynchronous clear, so every copy
+falls at once with the port and rises one edge after the synchronizer, three
+edges after the port's release, in the same edge as the others. The placer
+puts each copy beside its unit. The first placed top, with one flop for the
+whole core, missed setup by 387 ps on the path from that flop to the AXI4
+valids on the east edge, 800 um away (the runs record of the placed top).
+
 - Clock-gate enables are forced on while the domain's synchronized reset is
   asserted, so gated flops see the reset.
 - The port handshakes of a domain in reset are gated by the synchronizer output

@@ -86,6 +86,21 @@ module jre_top (
     .rst_out_n (core_rst_n)
   );
 
+  // One copy of the synchronized reset for each unit that it resets, in the
+  // order of the instances below.
+  localparam int CoreResetCopies = 12;
+  logic [CoreResetCopies-1:0] core_rst_copy_n;
+
+  jre_reset_tree #(
+    .COPIES (CoreResetCopies)
+  ) u_core_reset_tree (
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .rst_sync_n (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_copy_n)
+  );
+
   // Chains are stitched in layout
   assign scan_out = 4'd0;
 
@@ -172,7 +187,7 @@ module jre_top (
   // INGRESS AND PAGE CHECK
   jre_ingress u_ingress (
     .clk_core           (clk_core),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (core_rst_copy_n[0]),
     .test_mode          (test_mode),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tvalid      (s_axis_tvalid),
@@ -199,7 +214,7 @@ module jre_top (
 
   jre_crc32c u_crc (
     .clk_core    (clk_core),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (core_rst_copy_n[1]),
     .beat_valid  (beat_valid),
     .beat_data   (beat_data),
     .beat_first  (beat_first),
@@ -210,7 +225,7 @@ module jre_top (
 
   jre_page_check u_page_check (
     .clk_core           (clk_core),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (core_rst_copy_n[2]),
     .replay_start       (replay_start),
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
@@ -232,7 +247,7 @@ module jre_top (
   // DISPATCH AND CONTROL
   jre_dispatch u_dispatch (
     .clk_core        (clk_core),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (core_rst_copy_n[3]),
     .test_mode       (test_mode),
     .replay_start    (replay_start),
     .beat_valid      (beat_valid),
@@ -260,7 +275,7 @@ module jre_top (
 
   jre_replay_ctrl u_replay_ctrl (
     .clk_core         (clk_core),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_copy_n[4]),
     .cmd_start        (cmd_start),
     .cfg_table_base   (cfg_table_base),
     .cfg_snap_pages   (cfg_snap_pages),
@@ -296,7 +311,7 @@ module jre_top (
 
   jre_snapshot_writer u_snapshot_writer (
     .clk_core         (clk_core),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_copy_n[5]),
     .test_mode        (test_mode),
     .replay_start     (replay_start),
     .run_enable       (run_enable),
@@ -565,7 +580,7 @@ module jre_top (
     .SOUTH_ID (4'd4)
   ) u_evict_merge0 (
     .clk_core       (clk_core),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_rst_copy_n[6]),
     .test_mode      (test_mode),
     .up_valid       (chain_valid[0]),
     .up_ready       (chain_ready[0]),
@@ -597,7 +612,7 @@ module jre_top (
     .SOUTH_ID (4'd5)
   ) u_evict_merge1 (
     .clk_core       (clk_core),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_rst_copy_n[7]),
     .test_mode      (test_mode),
     .up_valid       (chain_valid[1]),
     .up_ready       (chain_ready[1]),
@@ -629,7 +644,7 @@ module jre_top (
     .SOUTH_ID (4'd6)
   ) u_evict_merge2 (
     .clk_core       (clk_core),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_rst_copy_n[8]),
     .test_mode      (test_mode),
     .up_valid       (chain_valid[2]),
     .up_ready       (chain_ready[2]),
@@ -661,7 +676,7 @@ module jre_top (
     .SOUTH_ID (4'd7)
   ) u_evict_merge3 (
     .clk_core       (clk_core),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_rst_copy_n[9]),
     .test_mode      (test_mode),
     .up_valid       (chain_valid[3]),
     .up_ready       (chain_ready[3]),
@@ -691,7 +706,7 @@ module jre_top (
   // AXI4 MASTER
   jre_axi_master u_axi_master (
     .clk_core        (clk_core),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (core_rst_copy_n[10]),
     .test_mode       (test_mode),
     .table_base      (table_base),
     .req_valid       (chain_valid[4]),
@@ -726,7 +741,7 @@ module jre_top (
     .clk_core           (clk_core),
     .rst_ctl_n          (rst_ctl_n),
     .rst_core_n         (rst_core_n),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (core_rst_copy_n[11]),
     .test_mode          (test_mode),
     .s_axil_awaddr      (s_axil_awaddr),
     .s_axil_awvalid     (s_axil_awvalid),
