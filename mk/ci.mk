@@ -14,7 +14,7 @@ ci: ## everything CI runs: function checks, bank flow to placement, early sign-o
 	$(MAKE) --no-print-directory check-withdrawn
 
 ci-function:
-	$(SIGNOFF_CI) signoff/jre_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_top_function
+	$(SIGNOFF_CI) signoff/jre_top_early.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_top_function
 	$(SIGNOFF_CI) signoff/jre_bank.toml --only lock,design,bench --out $(CI_OUT)/ci_bank_function
 
 ci-layout: ci-early-bank ci-early-top
@@ -23,6 +23,6 @@ ci-early-bank: check-floorplan-bank-bad
 	$(SIGNOFF_CI) signoff/jre_bank.toml --early $(BANK_RESULTS)/3_place.odb --out $(CI_OUT)/ci_bank_early
 
 ci-early-top: $(SYNTH_DIR)/jre_top/report.txt
-	$(SIGNOFF_CI) signoff/jre_top.toml --early $(SYNTH_DIR)/jre_top/netlist.v --out $(CI_OUT)/ci_top_early
+	$(SIGNOFF_CI) signoff/jre_top_early.toml --early $(SYNTH_DIR)/jre_top/netlist.v --out $(CI_OUT)/ci_top_early
 
 ci-own: check-withdrawn-fault refmodel unit-bank unit-csr unit-top

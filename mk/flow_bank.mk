@@ -14,7 +14,8 @@ BANK_CHECK = openroad -exit -no_splash -threads 4
 
 # STAGE RESTARTS
 # ORFS tracks the RTL, the LEFs and some hook scripts, but not the settings
-# or the other hooks. A stage whose own inputs are newer than its database
+# or the other hooks. The bank's settings of the clock tree and later stages
+# stand in a file of their own. A stage whose own inputs are newer than its database
 # loses it here, and ORFS then rebuilds it and every later stage.
 BANK_STAGE_INPUTS = \
   1_1_yosys_canonicalize.rtlil:mk/synth.mk,flow/common/synth.tcl,flow/common/jre_clock_gate_map.v \
@@ -23,22 +24,29 @@ BANK_STAGE_INPUTS = \
   2_2_floorplan_macro.odb:flow/common/macros.tcl \
   2_4_floorplan_pdn.odb:flow/common/pdn.tcl,flow/common/pdn_checks.tcl \
   3_3_place_gp.odb:flow/common/scan_stitch.tcl \
-  3_5_place_dp.odb:flow/common/place_checks.tcl
+  3_5_place_dp.odb:flow/common/place_checks.tcl \
+  4_1_cts.odb:flow/jre_bank/cts_route.mk,flow/common/cts_pre.tcl,flow/common/cts_post.tcl
 comma := ,
 space := $(subst ,, )
 
-.PHONY: bank-stale
-bank-stale:
-	@for entry in $(BANK_STAGE_INPUTS); do \
-	  stage=$(BANK_RESULTS)/$${entry%%:*}; \
+# $(call stale-stages,RESULTS,ENTRIES) removes each stage database that is
+# older than one of its inputs.
+define stale-stages
+	@for entry in $(2); do \
+	  stage=$(1)/$${entry%%:*}; \
 	  for input in $$(echo $${entry#*:} | tr , ' '); do \
 	    if [ -e $$stage ] && [ $$input -nt $$stage ]; then \
 	      echo "$$input changed: $$(basename $$stage) is rebuilt"; rm -f $$stage; \
 	    fi; \
 	  done; \
 	done
+endef
 
-.PHONY: bank-synth bank-floorplan bank-place check-floorplan-bank check-floorplan-bank-bad bank-clean
+.PHONY: bank-stale
+bank-stale:
+	$(call stale-stages,$(BANK_RESULTS),$(BANK_STAGE_INPUTS))
+
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-gds check-floorplan-bank check-floorplan-bank-bad bank-clean
 
 bank-synth: $(PLATFORM_STAMP) bank-stale ## synthesize jre_bank and count its cells
 	$(BANK_ORFS) synth
@@ -50,6 +58,16 @@ bank-floorplan: $(PLATFORM_STAMP) bank-stale ## jre_bank floorplan: outline, pin
 bank-place: $(PLATFORM_STAMP) bank-stale ## jre_bank through global and detailed placement, with the scan chains stitched
 	$(BANK_ORFS) place
 	@grep -h 'jre ' $(BANK_LOGS)/2_*.log $(BANK_LOGS)/3_*.log
+
+bank-cts: bank-place ## jre_bank clock tree, the SRAMs on the register tree, and repair with the built tree's budgets
+	$(BANK_ORFS) cts
+	@grep -h 'jre ' $(BANK_LOGS)/4_*.log
+
+bank-route: bank-cts ## jre_bank global route with antenna repair, then detailed route
+	$(BANK_ORFS) route
+
+bank-gds: bank-route ## jre_bank fill, final report and GDS
+	$(BANK_ORFS) finish
 
 check-floorplan-bank: bank-place ## hold the placed jre_bank and its settings to the floorplan and scan targets
 	set -o pipefail; $(BANK_ORFS) print-MAX_ROUTING_LAYER print-JRE_SCAN_CHAINS print-JRE_PIN_CHANNEL_UM \
@@ -74,3 +92,8 @@ check-floorplan-bank-bad: check-floorplan-bank ## the floorplan check, expected 
 
 bank-clean: ## remove the jre_bank flow results of BANK_VARIANT
 	rm -rf $(BANK_WORK)/*/asap7/jre_bank/$(BANK_VARIANT)
+
+# The routed bank, for the top's views when it is missing. make bank-gds
+# brings an existing one up to date.
+$(BANK_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory bank-gds

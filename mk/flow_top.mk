@@ -4,17 +4,41 @@ TOP_NETLIST = $(SYNTH_DIR)/jre_top/netlist.v
 TOP_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 TOP_BANK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/jre_bank.json"))["files"]))')
 
+# STAGE RESTARTS
+# As for the bank: a stage database older than one of its inputs is removed,
+# and ORFS rebuilds it and every later stage.
+TOP_STAGE_INPUTS = \
+  2_1_floorplan.odb:$(TOP_CONFIG),flow/jre_top/die.tcl,flow/jre_top/geometry.tcl,flow/jre_top/pins.tcl,flow/common/scan_swap.tcl,$(subst $(space),$(comma),$(wildcard constraints/jre_top/*.sdc)) \
+  2_2_floorplan_macro.odb:flow/jre_top/banks.tcl \
+  2_3_floorplan_tapcell.odb:flow/jre_top/fence.tcl \
+  2_4_floorplan_pdn.odb:flow/jre_top/pdn.tcl,flow/common/pdn_checks.tcl \
+  3_3_place_gp.odb:flow/jre_top/post_global_place.tcl,flow/jre_top/scan_stitch.tcl \
+  3_5_place_dp.odb:flow/common/place_checks.tcl \
+  4_1_cts.odb:flow/jre_top/cts_route.mk,flow/common/cts_post.tcl
+
+.PHONY: top-stale
+top-stale:
+	$(call stale-stages,$(TOP_RESULTS),$(TOP_STAGE_INPUTS))
+
 # BANK VIEWS
 # TOP_BANK=placed takes the bank's placed database; TOP_BANK=shell takes a
 # stand-in with the bank's outline, pins, supply pins and a flop behind every
 # port, built from the RTL ports. Each source has its own results variant.
+# TOP_BANK=routed takes the bank's final database and its extracted
+# parasitics, for the top's own sign-off (results variant final).
 TOP_BANK ?= placed
 TOP_BANK_DB_placed = $(BANK_RESULTS)/3_place.odb
+TOP_BANK_DB_routed = $(BANK_RESULTS)/6_final.odb
 TOP_BANK_DB_shell = $(TOP_WORK)/bank_shell/jre_bank.odb
+TOP_BANK_SPEF_routed = $(abspath $(BANK_RESULTS)/6_final.spef)
 TOP_VIEWS_placed = $(BUILD)/flow/jre_bank_abstract
+TOP_VIEWS_routed = $(BUILD)/flow/jre_bank_views
 TOP_VIEWS_shell = $(TOP_WORK)/bank_shell
 TOP_VIEWS = $(abspath $(TOP_VIEWS_$(TOP_BANK)))
-TOP_VARIANT = $(if $(filter shell,$(TOP_BANK)),shell,base)
+TOP_VARIANT_placed = base
+TOP_VARIANT_routed = final
+TOP_VARIANT_shell = shell
+TOP_VARIANT = $(TOP_VARIANT_$(TOP_BANK))
 TOP_RESULTS = $(TOP_WORK)/results/asap7/jre_top/$(TOP_VARIANT)
 TOP_LOGS = $(TOP_WORK)/logs/asap7/jre_top/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/jre_top/$(TOP_VARIANT)
@@ -22,11 +46,13 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/jre_top/$(TOP_VARIANT)
 # The project's synthesis settings go on the command line, where the
 # platform cannot overwrite DONT_USE_CELLS, and ORFS runs with -j1, as for
 # the bank.
+TOP_BANK_GDS_routed = $(abspath $(BANK_RESULTS)/6_final.gds)
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   FLOW_VARIANT=$(TOP_VARIANT) JRE_BANK_VIEWS=$(TOP_VIEWS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
+  JRE_BANK_GDS=$(TOP_BANK_GDS_$(TOP_BANK)) \
   $(SYNTH_SETTINGS)
 
-.PHONY: top-bank-views top-floorplan top-place top-grt top-timing check-floorplan-top \
+.PHONY: top-bank-views top-floorplan top-place top-cts top-route top-gds top-grt top-timing check-floorplan-top \
   check-floorplan-top-bad top-clean
 
 # The bank's own flow settings give the kit files and corners of both
@@ -38,8 +64,8 @@ $(TOP_WORK)/bank_settings.sh: $(BANK_CONFIG)
 	$(MAKE) --no-print-directory platform
 	$(BANK_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-SLOW_LIB_FILES \
 	  print-FAST_LIB_FILES print-SET_RC_TCL print-PLACE_SITE print-MAKE_TRACKS print-DIE_AREA \
-	  print-CORE_AREA print-HOLD_BUF_CELL | sed -n "s/^\([A-Z_]*\): \(.*\)$$/\1='\2'/p" > $@.new
-	test $$(wc -l < $@.new) -eq 11
+	  print-CORE_AREA print-HOLD_BUF_CELL print-TC_NLDM_LIB_FILES | sed -n "s/^\([A-Z_]*\): \(.*\)$$/\1='\2'/p" > $@.new
+	test $$(wc -l < $@.new) -eq 12
 	mv $@.new $@
 
 # SHELL
@@ -59,13 +85,17 @@ $(TOP_BANK_DB_shell): $(TOP_WORK)/bank_shell/ports.v $(TOP_WORK)/bank_settings.s
 
 # ABSTRACT
 # One session per corner, the LEF from the slow one. The bank's functional
-# constraints are read without their driving cell.
+# constraints are read without their driving cell. The typical view serves
+# sign-off's power, and is written for the routed bank only.
+TOP_VIEW_CORNERS = slow fast $(if $(filter routed,$(TOP_BANK)),typical)
 $(TOP_VIEWS)/jre_bank.lef: $(TOP_BANK_DB_$(TOP_BANK)) $(TOP_WORK)/bank_settings.sh flow/jre_top/bank_abstract.tcl \
                            constraints/jre_bank/func.sdc constraints/jre_bank/scan_ports.sdc
 	mkdir -p $(TOP_VIEWS)
 	set -a; . $(TOP_WORK)/bank_settings.sh; set +a; \
-	for corner in slow fast; do \
-	  libs=SLOW_LIB_FILES; [ $$corner = fast ] && libs=FAST_LIB_FILES; \
+	TYPICAL_LIB_FILES="$$TC_NLDM_LIB_FILES $(abspath $(PLATFORM_COPY))/lib/NLDM/fakeram_256x64.lib"; \
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  libs=SLOW_LIB_FILES; [ $$corner = fast ] && libs=FAST_LIB_FILES; [ $$corner = typical ] && libs=TYPICAL_LIB_FILES; \
+	  JRE_BANK_SPEF=$(TOP_BANK_SPEF_$(TOP_BANK)) \
 	  JRE_CELL_LEFS="$$SC_LEF $$ADDITIONAL_LEFS" JRE_LIB_FILES="$${!libs}" JRE_CORNER=$$corner \
 	  JRE_WRITE_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) JRE_ABSTRACT_DIR=$(TOP_VIEWS) \
 	  JRE_BANK_SDC="constraints/jre_bank/func.sdc constraints/jre_bank/scan_ports.sdc" \
@@ -78,7 +108,7 @@ $(TOP_VIEWS)/jre_bank.lef: $(TOP_BANK_DB_$(TOP_BANK)) $(TOP_WORK)/bank_settings.
 top-bank-views: $(TOP_VIEWS)/jre_bank.lef ## jre_bank LEF and slow and fast Liberty for the top (TOP_BANK=placed or shell)
 
 # TOP FLOW
-top-floorplan: $(TOP_VIEWS)/jre_bank.lef ## jre_top floorplan: die from the banks, pins, banks, fence, taps, power grid
+top-floorplan: $(TOP_VIEWS)/jre_bank.lef top-stale ## jre_top floorplan: die from the banks, pins, banks, fence, taps, power grid
 	$(MAKE) --no-print-directory $(TOP_NETLIST)
 	$(TOP_ORFS) floorplan
 	@grep -h '^jre ' $(TOP_LOGS)/1_*.log $(TOP_LOGS)/2_*.log
@@ -86,6 +116,16 @@ top-floorplan: $(TOP_VIEWS)/jre_bank.lef ## jre_top floorplan: die from the bank
 top-place: top-floorplan ## jre_top through global and detailed placement
 	$(TOP_ORFS) place
 	@grep -h '^jre ' $(TOP_LOGS)/3_*.log
+
+top-cts: top-place ## jre_top clock trees, and repair with the built tree's port budgets
+	$(TOP_ORFS) cts
+	@grep -h 'jre ' $(TOP_LOGS)/4_*.log
+
+top-route: top-cts ## jre_top global route with antenna repair, then detailed route
+	$(TOP_ORFS) route
+
+top-gds: top-route ## jre_top fill, final report and GDS with the banks merged (TOP_BANK=routed)
+	$(TOP_ORFS) finish
 
 # TIMING AND CONGESTION OF THE PLACED TOP
 # Both read 3_place.odb in a session of their own: timing with the slow

@@ -1,89 +1,16 @@
-include = "signoff/jre_top.limits.toml"
-design = "design.json"
-patience = 4
+include = "signoff/jre_top.base.toml"
+name = "jre_top"
 
 [files]
-synth = "build/flow/jre_top/results/asap7/jre_top/base/1_2_yosys.v"
-odb = "build/flow/jre_top/results/asap7/jre_top/base/6_final.odb"
-gds = "build/flow/jre_top/results/asap7/jre_top/base/6_final.gds"
+synth = "build/synth/jre_top/netlist.v"
+odb = "build/flow/jre_top/results/asap7/jre_top/final/6_final.odb"
+gds = "build/flow/jre_top/results/asap7/jre_top/final/6_final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/jre_top/func.sdc", "constraints/jre_top/scan_ports.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/jre_top/shift.sdc", "constraints/jre_top/scan_ports.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
-
-# The hardened bank. Its LEF, GDS and Liberty for every corner join once the
-# bank is routed; until then the early runs read it by its RTL's ports.
+# The hardened bank, from its routed database (make signoff-layout). Each
+# Liberty view was written in a session with its corner alone, from the
+# bank's functional constraints without their driving cell.
 [[macro]]
 name = "jre_bank"
-
-# PORT BUDGETS BEYOND THE LOCKED ONES
-# s_axis_tready and irq have no locked output budget. Scan ports take half a
-# clk_core period in func and half the 100 MHz period in shift, and the
-# functional ports keep their func budgets in shift (the specification,
-# section Port budgets).
-[[timing.port]]
-name = "s_axis_tready"
-modes = ["func", "shift"]
-output_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = "irq"
-modes = ["func", "shift"]
-output_ns = [0.0, 1.125]
-
-[[timing.port]]
-name = "*scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.625]
-
-[[timing.port]]
-name = "*scan_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "s_axis_*"
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = "m_axi_*"
-modes = ["shift"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.625]
-
-[[timing.port]]
-name = "s_axil_*"
-modes = ["shift"]
-input_ns = [0.0, 1.125]
-output_ns = [0.0, 1.125]
-
-[[timing.port]]
-name = "pt*"
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# SCAN
-# The chains are stitched in layout. Functional checks hold the test inputs
-# low; shift and capture are tested by the project's scan shift simulation.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "bank_scan_in*", "bank_scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after placement, and the RTL ties the scan outputs low"
+lef = "build/flow/jre_bank_views/jre_bank.lef"
+gds = "build/flow/jre_bank/results/asap7/jre_bank/base/6_final.gds"
+lib = { slow = "build/flow/jre_bank_views/jre_bank_slow.lib", typical = "build/flow/jre_bank_views/jre_bank_typical.lib", fast = "build/flow/jre_bank_views/jre_bank_fast.lib" }

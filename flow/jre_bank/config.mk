@@ -99,3 +99,8 @@ export POST_DETAIL_PLACE_TCL = $(JRE_HOOKS)/place_checks.tcl
 # The top routes M7 over the bank, and M8 and M9 carry its power.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+
+# Settings of the clock tree and later stages have a file of their own, so
+# that a change there restarts the flow from the tree and not from synthesis.
+include $(JRE_ROOT)/flow/jre_bank/cts_route.mk

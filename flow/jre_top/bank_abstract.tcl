@@ -39,17 +39,28 @@ foreach sdc_file $::env(JRE_BANK_SDC) {
   }
 }
 close $copy
+
+# A routed bank is read with its extracted parasitics and its built tree,
+# whose latency goes into every arc of the view.
+set routed [expr { [info exists ::env(JRE_BANK_SPEF)] && $::env(JRE_BANK_SPEF) ne "" }]
+if { $routed } {
+  set ::clock_tree_built 1
+}
 if { $dropped == 0 } {
   puts "jre abstract: the bank SDC sets no driving cell"
 }
 jre_check_sdc_names abstract $sdc_copy
 
 # TIMING VIEW
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if { $routed } {
+  read_spef $::env(JRE_BANK_SPEF)
+} else {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name jre_bank_$corner [file join $out_dir jre_bank_$corner.lib]
-puts "jre abstract: jre_bank_$corner.lib written with $dropped driving cells left out"
+puts "jre abstract: jre_bank_$corner.lib written with $dropped driving cells left out, [expr { $routed ? {extracted parasitics} : {placement estimate} }]"
 
 # PHYSICAL VIEW
 # Every layer that the bank uses is blocked over its whole outline, pins

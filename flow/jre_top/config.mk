@@ -100,3 +100,9 @@ export JRE_SCAN_CHAINS = 4
 # M8 and M9 carry only power.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+
+# Settings of the clock tree and later stages have a file of their own, so
+# that a change there restarts the flow from the tree and not from the
+# floorplan.
+include $(JRE_ROOT)/flow/jre_top/cts_route.mk

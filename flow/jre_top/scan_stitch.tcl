@@ -28,7 +28,10 @@ foreach clock {clk_pt clk_ctl clk_core} {
     lappend flops [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] \
       [expr { ([$box yMin] + [$box yMax]) / 2 }] $clock]
   }
-  lappend domains [lsort -integer -index 1 $flops]
+  # The core's flops are cut into chains by height, so every chain spans
+  # the die's width and can come back to the scan ports on the west edge.
+  set key [expr { $clock eq "clk_core" ? 2 : 1 }]
+  lappend domains [lsort -integer -index $key $flops]
 }
 
 set total 0
@@ -42,14 +45,15 @@ if { [dict size $seen] != $total } {
 }
 
 # CHAINS
-# The flops, domain after domain and west to east within each, are cut into
-# chains of equal length. Within a chain a domain is walked in bands of 20 um
-# across the spine, alternating direction, so that neighbours stay close.
+# The flops, domain after domain, are cut into chains of equal length.
+# Within a chain each domain runs east along the lower half of its flops and
+# back west along the upper half, so the chain ends near its scan_out pin on
+# the west edge. Walked west to east only, the last chain ended 600 um from
+# its pin and missed the port budget by 198 ps.
 set flops [concat {*}$domains]
 set base [expr { $total / $chain_count }]
 set extra [expr { $total % $chain_count }]
 set dbu [$block getDbUnitsPerMicron]
-set band [expr { 20 * $dbu }]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
 set start 0
@@ -81,16 +85,14 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   foreach clock {clk_pt clk_ctl clk_core} {
     set part {}
     foreach flop $members {
-      lassign $flop inst x y flop_clock
-      if { $flop_clock eq $clock } {
-        set column [expr { $x / $band }]
-        lappend part [list $flop $column [expr { $column % 2 ? -$y : $y }]]
+      if { [lindex $flop 3] eq $clock } {
+        lappend part $flop
       }
     }
     set part [lsort -integer -index 2 $part]
-    foreach item [lsort -integer -index 1 $part] {
-      lappend ordered [lindex $item 0]
-    }
+    set half [expr { [llength $part] / 2 }]
+    lappend ordered {*}[lsort -integer -index 1 [lrange $part 0 [expr { $half - 1 }]]]
+    lappend ordered {*}[lsort -integer -decreasing -index 1 [lrange $part $half end]]
   }
 
   # STITCH

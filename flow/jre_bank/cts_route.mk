@@ -1,0 +1,21 @@
+# CLOCK TREE
+# The SRAMs' clock pins leave the tree builder's macro tree and join a leaf
+# of the register tree (cts_pre.tcl, cts_post.tcl). The flow's own repair
+# after the tree is skipped: cts_post.tcl reads the constraints again with
+# the tree built, so the port budgets follow its mean arrival, and repairs
+# then.
+export PRE_CTS_TCL = $(JRE_HOOKS)/cts_pre.tcl
+export POST_CTS_TCL = $(JRE_HOOKS)/cts_post.tcl
+export JRE_MACRO_CLOCK_PINS = fakeram_256x64/clk
+export JRE_SDC_FILE = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The stock tree balanced the gated branches of the coalescing buffer
+# against the free ones coarsely (flops from 101 to 248 ps). Balancing the
+# levels through the clock gates brings them together.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+
+# Hold inside the bank reads 4 to 6 ps worse in flat timing than alone, and
+# the fast view of the bank must leave the top room: repair to 20 ps.
+export HOLD_SLACK_MARGIN = 20
+export SKIP_REPORT_METRICS = 1

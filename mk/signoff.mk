@@ -1,0 +1,37 @@
+# SIGN-OFF
+# make signoff rebuilds both levels from the committed files to GDS, writes
+# the bank's views from its routed database, runs the signoff command whole
+# on jre_bank and then jre_top, and then the project's own checks. Every
+# step runs even when an earlier one fails, and the target fails at the end
+# if any did. Only SIGNOFF PASS is signed off; the pending rows of
+# signoff/pending and tb/pending list what is open.
+SIGNOFF_FULL := signoff run -j 8
+SIGNOFF_OUT := $(BUILD)/signoff
+OWN_CHECKS ?= scan-sim-bank scan-sim-top four-state check-slvt check-passthrough check-clock-tree \
+  check-bank-utilization check-ir-sum check-flat-timing check-withdrawn
+
+.PHONY: signoff signoff-bank signoff-top signoff-layout own-checks
+
+signoff-layout: ## both levels to GDS: the bank, its views, then the top on them
+	$(MAKE) --no-print-directory bank-gds
+	$(MAKE) --no-print-directory TOP_BANK=routed top-gds
+
+signoff-bank: ## the signoff command, whole, on the routed jre_bank
+	$(SIGNOFF_FULL) signoff/jre_bank.toml --out $(SIGNOFF_OUT)/jre_bank
+
+signoff-top: ## the signoff command, whole, on the routed jre_top
+	$(SIGNOFF_FULL) signoff/jre_top.toml --out $(SIGNOFF_OUT)/jre_top
+
+own-checks: ## the project's own checks of what the signoff command does not measure
+	@failed=; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+signoff: ## from a clean checkout: both levels to GDS, the signoff command on each, and the own checks
+	@failed=; \
+	$(MAKE) --no-print-directory signoff-layout || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory signoff-bank || failed="$$failed signoff-bank"; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
