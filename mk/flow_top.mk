@@ -52,6 +52,13 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
   JRE_BANK_GDS=$(TOP_BANK_GDS_$(TOP_BANK)) \
   $(SYNTH_SETTINGS)
 
+# Started from a netlist, ORFS writes no 1_1_yosys_canonicalize.rtlil, and
+# every later call then synthesizes again and rebuilds every stage. A stand-in
+# just older than the netlist copy keeps the chain whole, and ORFS still
+# synthesizes again when the netlist or a library is newer.
+TOP_SYNTH_KEEP = if [ -e $(TOP_RESULTS)/1_2_yosys.v ] && [ ! -e $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil ]; then \
+  touch -d @$$(( $$(stat -c %Y $(TOP_RESULTS)/1_2_yosys.v) - 1 )) $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil; fi
+
 .PHONY: top-bank-views top-floorplan top-place top-cts top-route top-gds top-grt top-timing check-floorplan-top \
   check-floorplan-top-bad top-clean
 
@@ -110,22 +117,22 @@ top-bank-views: $(TOP_VIEWS)/jre_bank.lef ## jre_bank LEF and slow and fast Libe
 # TOP FLOW
 top-floorplan: $(TOP_VIEWS)/jre_bank.lef top-stale ## jre_top floorplan: die from the banks, pins, banks, fence, taps, power grid
 	$(MAKE) --no-print-directory $(TOP_NETLIST)
-	$(TOP_ORFS) floorplan
+	$(TOP_SYNTH_KEEP); $(TOP_ORFS) floorplan
 	@grep -h '^jre ' $(TOP_LOGS)/1_*.log $(TOP_LOGS)/2_*.log
 
 top-place: top-floorplan ## jre_top through global and detailed placement
-	$(TOP_ORFS) place
+	$(TOP_SYNTH_KEEP); $(TOP_ORFS) place
 	@grep -h '^jre ' $(TOP_LOGS)/3_*.log
 
 top-cts: top-place ## jre_top clock trees, and repair with the built tree's port budgets
-	$(TOP_ORFS) cts
+	$(TOP_SYNTH_KEEP); $(TOP_ORFS) cts
 	@grep -h 'jre ' $(TOP_LOGS)/4_*.log
 
 top-route: top-cts ## jre_top global route with antenna repair, then detailed route
-	$(TOP_ORFS) route
+	$(TOP_SYNTH_KEEP); $(TOP_ORFS) route
 
 top-gds: top-route ## jre_top fill, final report and GDS with the banks merged (TOP_BANK=routed)
-	$(TOP_ORFS) finish
+	$(TOP_SYNTH_KEEP); $(TOP_ORFS) finish
 
 # TIMING AND CONGESTION OF THE PLACED TOP
 # Both read 3_place.odb in a session of their own: timing with the slow
