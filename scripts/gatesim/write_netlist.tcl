@@ -1,0 +1,2 @@
+read_db $::env(GATESIM_ODB)
+write_verilog $::env(GATESIM_NETLIST)
