@@ -85,7 +85,8 @@
       "+test=regs +seed=7",
       "+test=reset_alone +seed=8",
       "+test=reset_together +seed=9",
-      "+test=single_bank +seed=10"
+      "+test=single_bank +seed=10",
+      "+test=test_mode +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -376,7 +376,15 @@ The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift``
 gating. Every flop but the synchronizers is a scan flop, and every clock gate
 has its test enable tied to ``test_mode``. The reset synchronizers use
 DFFASRHQNx1, which has no scan twin, and ``jre_sync`` flops are kept off the
-chains as well, so that no chain ends on a synchronizer's first stage.
+chains as well, so that no chain ends on a synchronizer's first stage. The
+reset copies of ``jre_reset_tree`` use the same flop and stay off the chains
+too.
+
+With ``test_mode`` high every clock gate is open, so every gated register
+(a coalescing-buffer entry, the counter snapshot) loads at every edge of its
+clock. The replay function is then not defined. Only the reset bypass and
+the pass-through stages are specified in that mode, and the testbench run
+``test_mode`` checks both at the ports.
 
 ============  ======  ==========================================================================
 level         chains  ports

@@ -14,7 +14,7 @@ ci: ## everything CI runs: function checks, bank flow to placement, early sign-o
 	$(MAKE) --no-print-directory check-withdrawn
 
 ci-function:
-	$(SIGNOFF_CI) signoff/jre_top_early.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_top_function
+	$(SIGNOFF_CI) signoff/jre_top_early.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci_top_function
 	$(SIGNOFF_CI) signoff/jre_bank.toml --only lock,design,bench --out $(CI_OUT)/ci_bank_function
 
 ci-layout: ci-early-bank ci-early-top

@@ -22,6 +22,9 @@ module jre_passthrough_check
   int credits = CREDITS;          // north neighbour
   int credit_due [$];             // south neighbour, cycles until each return
   int quiet = 4;                  // cycles after reset without traffic or data check
+  bit bypass = 1'b0;              // test_mode high: the stages leave reset with rst_pt_n
+  bit first_after_reset = 1'b0;
+  int release_beats = 0;          // beats sent in the first cycle after a bypassed reset
   bit reset_seen = 1'b0;          // nothing is judged before the first reset
   int beats_sent = 0;
   int beats_received = 0;
@@ -98,7 +101,8 @@ module jre_passthrough_check
     valid = 1'b0;
     credit = 1'b0;
     if (!rst_pt_n) begin
-      quiet = 4;
+      quiet = bypass ? 1 : 4;
+      first_after_reset = 1'b1;
       credits = CREDITS;
       credit_due.delete();
     end
@@ -139,12 +143,18 @@ module jre_passthrough_check
         end
         data = {random128(), random128()};
         side = 16'(random32());
-        if (enable && credits > 0 && chance(send_percent)) begin
+
+        // In test mode the stages leave reset with the port, so a beat
+        // offered in the first cycle after release must pass. What was
+        // offered just before the reset is still lost, hence one quiet cycle.
+        if (enable && credits > 0 && (first_after_reset || chance(send_percent))) begin
           valid = 1'b1;
           credits--;
           beats_sent++;
+          release_beats += int'(first_after_reset);
         end
       end
+      first_after_reset = 1'b0;
     end
 
     ptn_data <= data;

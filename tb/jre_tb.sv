@@ -13,6 +13,7 @@ module jre_tb;
   logic rst_core_n = 1'b1;
   logic rst_ctl_n = 1'b1;
   logic rst_pt_n = 1'b1;
+  logic test_mode = 1'b0;
   longint unsigned core_cycle = 0;
   longint unsigned ctl_cycle = 0;
 
@@ -117,7 +118,7 @@ module jre_tb;
     .scan_in         (4'd0),
     .scan_out        (scan_out),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .bank_scan_in    (64'd0),
     .bank_scan_out   (bank_scan_out)
   );
@@ -1696,6 +1697,8 @@ module jre_tb;
     end
     run_replay(100000);
 
+    sweep_command_reset();
+
     // A longer core reset with register traffic throughout
     new_context(1);
     send_snapshot();
@@ -1727,6 +1730,85 @@ module jre_tb;
     sweep_start(1);
     sweep_done(0);
     sweep_done(1);
+  endtask
+
+  // A control reset in each cycle after a snapshot read or a START is taken,
+  // while a replay runs. The core must go on with its replay, refuse the
+  // START and keep its counters, and the next snapshot must be whole.
+  task automatic sweep_command_reset();
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit completed;
+    int aw_before;
+    int w_before;
+    int ar_before;
+    int state;
+    int end_reason;
+    bit ready;
+    counters_t counters;
+    logic [31:0] cycles_before;
+    new_context(1);
+    send_snapshot();
+    send_journal(12, PAGE_SLOTS, 18);
+    send_bad_page("crc");
+    u_source.gap_percent = 60;
+    begin_replay(1'b1);
+    wait_accepted(PAGE_BEATS + 40);
+    cycles_before = 32'd0;
+    for (int delay = 0; delay < 8; delay++) begin
+      for (int command = 0; command < 2; command++) begin
+        aw_before = u_axil.aw_count;
+        w_before = u_axil.w_count;
+        ar_before = u_axil.ar_count;
+        fork
+          begin
+            if (command == 0) begin
+              u_axil.read(REG_CNT_RECORDS, value, resp, completed);
+            end
+            else begin
+              u_axil.write(REG_CTRL, 32'h3, 4'hF, resp, completed);
+            end
+          end
+          begin
+            if (command == 0) begin
+              while (u_axil.ar_count == ar_before) begin
+                @(posedge clk_core);
+              end
+            end
+            else begin
+              while (u_axil.aw_count == aw_before || u_axil.w_count == w_before) begin
+                @(posedge clk_core);
+              end
+            end
+            wait_core(delay);
+            pulse_ctl_reset(2);
+          end
+        join
+
+        // Register view cleared, replay still running, counters later than before
+        reg_expect(REG_CTRL, 32'd0);
+        read_status(state, end_reason, ready);
+        if (state != STATE_BUSY) begin
+          fail($sformatf("STATUS.STATE %0d after a control reset %0d cycles into a %s", state, delay,
+                         command == 0 ? "snapshot read" : "START"));
+        end
+        read_counters(counters);
+        if (counters.cycles <= cycles_before || counters.cycles > core_cycle - start_cycle + 8) begin
+          fail($sformatf("CNT_CYCLES %0d after a control reset, previous snapshot %0d, %0d cycles since START",
+                         counters.cycles, cycles_before, core_cycle - start_cycle));
+        end
+        if (counters.records > 12 * PAGE_SLOTS || counters.stamp_last_apply > counters.cycles) begin
+          fail($sformatf("snapshot after a control reset: CNT_RECORDS %0d, STAMP_LAST_APPLY %0d, CNT_CYCLES %0d",
+                         counters.records, counters.stamp_last_apply, counters.cycles));
+        end
+        cycles_before = counters.cycles;
+      end
+    end
+    irq_enable = 1'b0;
+    reg_write(REG_CTRL, 32'h2);
+    irq_enable = 1'b1;
+    u_source.gap_percent = 0;
+    run_replay(100000);
   endtask
 
   // RESETS TOGETHER
@@ -1992,6 +2074,111 @@ module jre_tb;
     run_replay(150000);
   endtask
 
+  // TEST MODE
+  // With test_mode high every reset synchronizer passes its port straight
+  // through, so each domain leaves reset with its port and not two or three
+  // edges later. The engine is kept idle, because with every clock gate open
+  // a replay has no defined result, so only the reset gating is judged.
+  task automatic check_core_release(bit bypassed);
+    #0.01;
+    if (m_axi_bready != bypassed) begin
+      fail($sformatf("m_axi_bready %0d just after rst_core_n released with test_mode %0d", m_axi_bready, test_mode));
+    end
+  endtask
+
+  task automatic check_ctl_release(bit bypassed);
+    #0.01;
+    if ({s_axil_awready, s_axil_wready, s_axil_arready} != {3{bypassed}}) begin
+      fail($sformatf("AXI4-Lite readies %b just after rst_ctl_n released with test_mode %0d",
+                     {s_axil_awready, s_axil_wready, s_axil_arready}, test_mode));
+    end
+  endtask
+
+  task automatic assert_all_resets();
+    @(posedge clk_core);
+    #(period_ns * (0.05 + 0.9 * real'(random_below(1000)) / 1000.0));
+    rst_core_n = 1'b0;
+    rst_ctl_n = 1'b0;
+    rst_pt_n = 1'b0;
+    wait_core(8);
+  endtask
+
+  task automatic run_test_mode();
+    int released;
+    watchdog_ns = 100000.0;
+
+    // Functional release for comparison: the synchronizers hold each domain
+    assert_all_resets();
+    rst_pt_n = 1'b1;
+    pulse_core_reset(4);
+    check_core_release(1'b0);
+    wait_ctl(4);
+    pulse_ctl_reset(2);
+    check_ctl_release(1'b0);
+    wait_ready();
+
+    // Into test mode under every reset, so no gate opens under traffic
+    assert_all_resets();
+    test_mode = 1'b1;
+    u_pt.bypass = 1'b1;
+    wait_core(4);
+    @(posedge clk_core);
+    #(period_ns * (0.05 + 0.9 * real'(random_below(1000)) / 1000.0));
+    rst_core_n = 1'b1;
+    check_core_release(1'b1);
+    wait_ctl(4);
+    @(posedge clk_ctl);
+    #(2.0 * period_ns * (0.05 + 0.9 * real'(random_below(1000)) / 1000.0));
+    rst_ctl_n = 1'b1;
+    check_ctl_release(1'b1);
+    reg_expect(REG_ID, ID_VALUE);
+    released = u_pt.release_beats;
+    @(posedge clk_pt);
+    #(pt_period_ns * (0.05 + 0.9 * real'(random_below(1000)) / 1000.0));
+    rst_pt_n = 1'b1;
+
+    // Each reset alone at its minimum length, three times each
+    for (int pulse = 0; pulse < 9; pulse++) begin
+      wait_core(int'(random_range(20, 60)));
+      case (pulse % 3)
+        0: begin
+          pulse_core_reset(4);
+          check_core_release(1'b1);
+        end
+        1: begin
+          pulse_ctl_reset(2);
+          check_ctl_release(1'b1);
+          reg_expect(REG_ID, ID_VALUE);
+        end
+        default: pulse_pt_reset(2);
+      endcase
+    end
+    wait_core(20);
+    if (u_pt.release_beats <= released) begin
+      fail("no pass-through beat was offered in the first cycle after a reset in test mode");
+    end
+    note($sformatf("test mode: %0d pass-through beats offered in the first cycle after release",
+                   u_pt.release_beats - released));
+
+    // Back to functional mode under every reset, then a short replay
+    assert_all_resets();
+    test_mode = 1'b0;
+    u_pt.bypass = 1'b0;
+    wait_core(4);
+    rst_pt_n = 1'b1;
+    #(0.3 * period_ns);
+    rst_ctl_n = 1'b1;
+    #(0.4 * period_ns);
+    rst_core_n = 1'b1;
+    check_core_release(1'b0);
+    new_context(1);
+    send_snapshot();
+    send_journal(2, 200, 18);
+    send_bad_page("seq_skip");
+    begin_replay(1'b1);
+    run_replay(60000);
+  endtask
+
   // MAIN
   initial begin
     string name;
@@ -2047,6 +2234,7 @@ module jre_tb;
       "reset_alone": run_reset_alone();
       "reset_together": run_reset_together();
       "single_bank": run_single_bank();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
