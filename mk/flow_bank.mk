@@ -2,6 +2,7 @@ BANK_CONFIG := flow/jre_bank/config.mk
 BANK_WORK := $(BUILD)/flow/jre_bank
 BANK_VARIANT ?= base
 BANK_RESULTS := $(BANK_WORK)/results/asap7/jre_bank/$(BANK_VARIANT)
+BANK_ECO_RESULTS := $(BANK_WORK)/results/asap7/jre_bank/eco
 BANK_LOGS := $(BANK_WORK)/logs/asap7/jre_bank/$(BANK_VARIANT)
 
 # The project's synthesis settings go on the command line, where the
@@ -97,3 +98,26 @@ bank-clean: ## remove the jre_bank flow results of BANK_VARIANT
 # brings an existing one up to date.
 $(BANK_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory bank-gds
+
+# PORT BUFFER ECO
+# A scripted stage on the routed bank: a port that meets logic with no
+# buffer between gets one, and only the changed nets are routed again. The
+# result is the fill database of the results variant eco, from which ORFS
+# writes the final report and the GDS. With nothing to mend it copies the
+# database unchanged.
+
+.PHONY: bank-eco
+
+$(BANK_ECO_RESULTS)/6_final.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco_port_buffers.tcl
+	mkdir -p $(BANK_ECO_RESULTS) $(BANK_WORK)/logs/asap7/jre_bank/eco
+	cp $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/6_1_fill.sdc
+	set -o pipefail; JRE_ECO_IN=$< JRE_ECO_OUT=$(BANK_ECO_RESULTS)/6_1_fill.odb JRE_ECO_BUFFER=BUFx2_ASAP7_75t_L \
+	  JRE_ECO_MIN_LAYER=M2 JRE_ECO_MAX_LAYER=M6 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
+	  FASTROUTE_TCL=$(PLATFORM_COPY)/fastroute.tcl \
+	  JRE_ECO_FILL_CELLS="$$($(BANK_ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	  $(BANK_CHECK) flow/common/eco_port_buffers.tcl 2>&1 | tee $(BANK_WORK)/logs/asap7/jre_bank/eco/6_0_eco.log | grep '^jre '
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
+	  FLOW_VARIANT=eco $(SYNTH_SETTINGS) do-6_report do-gds
+	test -f $@ && test -f $(BANK_ECO_RESULTS)/6_final.gds
+
+bank-eco: $(BANK_ECO_RESULTS)/6_final.odb ## jre_bank port buffer ECO on the routed database, with its final report and GDS

@@ -14,7 +14,7 @@ TOP_STAGE_INPUTS = \
   2_4_floorplan_pdn.odb:flow/jre_top/pdn.tcl,flow/common/pdn_checks.tcl \
   3_3_place_gp.odb:flow/jre_top/post_global_place.tcl,flow/jre_top/scan_stitch.tcl \
   3_5_place_dp.odb:flow/common/place_checks.tcl \
-  4_1_cts.odb:flow/jre_top/cts_route.mk,flow/common/cts_pre.tcl,flow/common/cts_post.tcl
+  4_1_cts.odb:flow/jre_top/cts_route.mk,flow/jre_top/clock_trunk.tcl,flow/common/cts_pre.tcl,flow/common/cts_post.tcl
 
 .PHONY: top-stale
 top-stale:
@@ -24,13 +24,14 @@ top-stale:
 # TOP_BANK=placed takes the bank's placed database; TOP_BANK=shell takes a
 # stand-in with the bank's outline, pins, supply pins and a flop behind every
 # port, built from the RTL ports. Each source has its own results variant.
-# TOP_BANK=routed takes the bank's final database and its extracted
-# parasitics, for the top's own sign-off (results variant final).
+# TOP_BANK=routed takes the bank's final database after its port buffer ECO
+# and its extracted parasitics, for the top's own sign-off (results variant
+# final).
 TOP_BANK ?= placed
 TOP_BANK_DB_placed = $(BANK_RESULTS)/3_place.odb
-TOP_BANK_DB_routed = $(BANK_RESULTS)/6_final.odb
+TOP_BANK_DB_routed = $(BANK_ECO_RESULTS)/6_final.odb
 TOP_BANK_DB_shell = $(TOP_WORK)/bank_shell/jre_bank.odb
-TOP_BANK_SPEF_routed = $(abspath $(BANK_RESULTS)/6_final.spef)
+TOP_BANK_SPEF_routed = $(abspath $(BANK_ECO_RESULTS)/6_final.spef)
 TOP_VIEWS_placed = $(BUILD)/flow/jre_bank_abstract
 TOP_VIEWS_routed = $(BUILD)/flow/jre_bank_views
 TOP_VIEWS_shell = $(TOP_WORK)/bank_shell
@@ -46,7 +47,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/jre_top/$(TOP_VARIANT)
 # The project's synthesis settings go on the command line, where the
 # platform cannot overwrite DONT_USE_CELLS, and ORFS runs with -j1, as for
 # the bank.
-TOP_BANK_GDS_routed = $(abspath $(BANK_RESULTS)/6_final.gds)
+TOP_BANK_GDS_routed = $(abspath $(BANK_ECO_RESULTS)/6_final.gds)
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   FLOW_VARIANT=$(TOP_VARIANT) JRE_BANK_VIEWS=$(TOP_VIEWS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
   JRE_BANK_GDS=$(TOP_BANK_GDS_$(TOP_BANK)) \

@@ -5,7 +5,7 @@
 # step runs even when an earlier one fails, and the target fails at the end
 # if any did. Only SIGNOFF PASS is signed off; the pending rows of
 # signoff/pending and tb/pending list what is open.
-SIGNOFF_FULL := signoff run -j 8
+SIGNOFF_FULL := signoff run -j 8 --record
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS ?= scan-sim-bank scan-sim-top four-state check-slvt check-passthrough check-clock-tree \
   check-bank-utilization check-ir-sum check-flat-timing check-withdrawn
@@ -13,7 +13,7 @@ OWN_CHECKS ?= scan-sim-bank scan-sim-top four-state check-slvt check-passthrough
 .PHONY: signoff signoff-bank signoff-top signoff-layout own-checks
 
 signoff-layout: ## both levels to GDS: the bank, its views, then the top on them
-	$(MAKE) --no-print-directory bank-gds
+	$(MAKE) --no-print-directory bank-gds bank-eco
 	$(MAKE) --no-print-directory TOP_BANK=routed top-gds
 
 signoff-bank: ## the signoff command, whole, on the routed jre_bank

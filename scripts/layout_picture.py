@@ -19,7 +19,7 @@ view.max_hier()
 view.add_missing_layers()
 
 # Cell and macro outlines, plus the upper straps for orientation
-shown = ("OUTLINE", "M5", "M6", "M7")
+shown = tuple(layers.split(",")) if "layers" in globals() else ("OUTLINE", "M5", "M6", "M7")
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()

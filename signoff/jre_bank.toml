@@ -3,8 +3,8 @@ design = "designs/jre_bank.json"
 
 [files]
 synth = "build/flow/jre_bank/results/asap7/jre_bank/base/1_2_yosys.v"
-odb = "build/flow/jre_bank/results/asap7/jre_bank/base/6_final.odb"
-gds = "build/flow/jre_bank/results/asap7/jre_bank/base/6_final.gds"
+odb = "build/flow/jre_bank/results/asap7/jre_bank/eco/6_final.odb"
+gds = "build/flow/jre_bank/results/asap7/jre_bank/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -56,3 +56,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties the scan outputs low"
+
+# CROSSINGS
+# The bank synchronizes rst_core_n itself: asynchronous assertion, release
+# through two flops on clk_core (specification, section Resets). In test
+# mode the synchronizer is bypassed, and shift mode only shifts the chains.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync.stage_first_n", "u_reset_sync.stage_second_n"]
+modes = ["func"]
+reason = "reset synchronizer of the bank: asynchronous assertion, release through two flops on clk_core"

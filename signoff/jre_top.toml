@@ -12,5 +12,5 @@ gds = "build/flow/jre_top/results/asap7/jre_top/final/6_final.gds"
 [[macro]]
 name = "jre_bank"
 lef = "build/flow/jre_bank_views/jre_bank.lef"
-gds = "build/flow/jre_bank/results/asap7/jre_bank/base/6_final.gds"
+gds = "build/flow/jre_bank/results/asap7/jre_bank/eco/6_final.gds"
 lib = { slow = "build/flow/jre_bank_views/jre_bank_slow.lib", typical = "build/flow/jre_bank_views/jre_bank_typical.lib", fast = "build/flow/jre_bank_views/jre_bank_fast.lib" }
