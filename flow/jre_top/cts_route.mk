@@ -1,16 +1,18 @@
 # CLOCK TREE
-# On the tree builder's macro tree, with the 25 clock gates of the top, the
-# banks' clock pins made an H-tree across the die, and the top's flops were
-# clocked from 653 to 3,118 ps. The banks' clock pins leave that tree and
-# hang on buffers at the leaf level of the register tree, as the bank's
-# SRAMs do (cts_pre.tcl, cts_post.tcl). The flow's own repair after the tree
-# is skipped: cts_post.tcl reads the constraints again with the tree built,
-# so the port budgets follow its mean arrival, and repairs then.
-export PRE_CTS_TCL = $(JRE_HOOKS)/cts_pre.tcl
+# clk_core runs on a trunk along the spine to a tap in each bank column
+# (clock_trunk.tcl), and the tree builder builds below the taps and the
+# clock gates. The banks' clock pins hang on buffers at the leaf level of
+# the register tree, as the bank's SRAMs do (cts_pre.tcl, cts_post.tcl).
+# The flow's own repair after the tree is skipped: cts_post.tcl reads the
+# constraints again with the tree built, so the port budgets follow its mean
+# arrival, and repairs then.
+export PRE_CTS_TCL = $(JRE_TOP_HOOKS)/clock_trunk.tcl
+export JRE_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export POST_CTS_TCL = $(JRE_HOOKS)/cts_post.tcl
 export JRE_MACRO_CLOCK_PINS = jre_bank/clk_core
 export JRE_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
