@@ -8,7 +8,7 @@
 SIGNOFF_FULL := signoff run -j 8 --record
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS ?= scan-sim-bank scan-sim-top four-state check-slvt check-passthrough check-clock-tree \
-  check-bank-utilization check-ir-sum check-flat-timing check-withdrawn
+  check-bank-utilization check-ir-sum check-flat-timing check-withdrawn scan-sim-bad four-state-bad own-checks-bad
 
 .PHONY: signoff signoff-bank signoff-top signoff-layout own-checks
 

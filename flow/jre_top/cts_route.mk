@@ -22,3 +22,6 @@ export SKIP_REPORT_METRICS = 1
 JRE_BANK_GDS ?=
 export ADDITIONAL_GDS = $(JRE_BANK_GDS)
 export GDS_ALLOW_EMPTY = $(if $(JRE_BANK_GDS),,jre_bank)
+
+# Settings of global and detailed routing
+include $(JRE_ROOT)/flow/jre_top/route.mk
