@@ -32,6 +32,11 @@ foreach port [$block getBTerms] {
   }
   if { $loads == 0 } continue
   set name [string map {[ _ ] _} [$port getName]]
+  # The net between driver and buffer must not keep the port's name, or the
+  # netlist joins the buffer's input and output.
+  if { [$net getName] eq [$port getName] } {
+    $net rename "eco_driver_net_$name"
+  }
   set buffer [odb::dbInst_create $block $master "eco_port_buffer_$name"]
   set new_net [odb::dbNet_create $block "eco_port_net_$name"]
   $port disconnect
