@@ -154,7 +154,9 @@ testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
        8 to 24 % growth to routing, so the routed bank lands at 53 to 56 %.
      - The outline is sized from the routed area, about 190 x 76 um, and the
        die becomes about 820 x 178 um.
-     - floorplan check on the routed bank
+     - floorplan check on the placed bank, and the routed bank utilization
+       check, which reads 56.2 % on the first routed bank: a miss, from about
+       7,900 hold buffers (runs record of the bank to GDS)
    * - DR-17
      - minor
      - The locked cell counts are twice the estimates, so the size check would
@@ -232,3 +234,12 @@ testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
        each write from issue to response.
      - the DRAM model's check that no journal write is offered while
        snapshot writes are unanswered, ``jre_messages``
+   * - I-5
+     - serious
+     - Found at top placement. One core reset synchronizer cleared every
+       unit of the top and gated the AXI4 valids on the east edge, 800 um
+       away, and placed setup missed by 387 ps.
+     - ``jre_reset_tree`` gives each of the twelve units its own copy of
+       the synchronized reset, one more flop with the same asynchronous
+       clear, so all copies assert at once and release in the same edge.
+     - top placement timing (+57.1 ps), ``reset_alone``, ``reset_together``

@@ -5,6 +5,10 @@ Each row is a run that decided something. WNS and TNS are setup at the slow
 corner (SS, 0.63 V, 100 C) with 5 % derates and the specification's
 uncertainty, ideal clocks before the tree. Hold is with ideal clocks before
 any hold repair. Overflow and DRC need routing and are empty until then.
+From the clock tree on, slacks are with the built tree after repair: "grt"
+marks the flow's figure after global routing, "cts" after the tree, and a
+signed-off row gives the sign-off run's worst setup and hold over every
+mode and corner.
 
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================
 date        level                  stage reached    WNS (ps)    TNS (ps)  hold      overflow  DRC    area                        record
@@ -17,4 +21,8 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-23  jre_top (5faa32c)      synthesis                                                         20,277 cells, 3,138 um2     make ci
 2026-12-23  jre_top                global place     -1,125 est                       44.9 %              815.2 x 179.6 um die        top to global placement, failed
 2026-12-23  jre_top (f03cf3a)      detailed place   -387        -1,350      +10       0                  22,332 top cells            top to global placement, second run
+2026-12-24  jre_top (9590834)      detailed place   +57.1       0           +0.3      0                  22,253 top cells            third top placement
+2026-12-24  jre_bank (9590834)     detailed route   +103.6 grt                         0         0      2,906 um2 cells, 56.2 %     bank to GDS
+2026-12-24  jre_bank (ada1422)      signed off       +110.7      0           +12.2     0         0      SIGNOFF PASS                bank to GDS, sign-off run
+2026-12-24  jre_top (c485bb2)      global route     -228.5 cts              +18.8     9,109             clk_core skew 325 ps        top clock tree and global route
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================

@@ -14,40 +14,59 @@ clock and a 256-bit pass-through bus on its own 1 GHz clock. The core runs at
 
 ![jre_bank after placement](doc/images/bank_placed.png)
 
-*jre_bank after detailed placement, first placement run of runs/2026-12-23_bank_place.rst (`make picture-bank`): the seven
+*jre_bank after detailed placement (`make picture-bank`): the seven
 fakeram_256x64 along the north edge, the logic band and the pins on the
 south edge that faces the spine.*
 
 ## Status
 
-This is the trial-netlist stage: the RTL, the testbench, the constraints and
-both levels' flows through placement. Nothing is routed yet and the design is
-**not signed off**: no whole `signoff run` has been made at either level.
+This is the first full pass. `jre_bank` is routed, through a scripted ECO,
+to GDS and **signed off** (`SIGNOFF PASS jre_bank`: the bank flow of commit 9590834, the ECO of
+commit ada1422, and a whole `signoff run` at ada1422 whose figures are in
+runs/signoff.csv; runs/2026-12-24_bank_route.rst).
+`jre_top` is placed and has its clock tree, but its global routing did not
+converge (runs/2026-12-24_top_clock_tree.rst), so the top has no routed
+database, no GDS and no whole `signoff run` yet, and the design as a whole
+is **not signed off**.
 
-The figures below come from the run named beside each. "make ci at
-5faa32c" is the continuous-integration command run on a clean checkout of
-that commit; the testbench figures are from RTL simulation only, since no
-gate-level run has been made yet.
+Each figure names the run that gave it. The testbench figures are from the
+bank's sign-off run, which runs the bench on the RTL and on the bank's
+netlist inside the top's RTL.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| commit latency, trailer to first cache write | at most 9 cycles | 7 | testbench run `latency`, make ci at 5faa32c |
-| sequential journal throughput | at least 1975 records per kcycle | 1980 | testbench run `workload`, make ci at 5faa32c |
-| uniform-random throughput | at least 500 records per kcycle | 794 | testbench run `random`, make ci at 5faa32c |
+| commit latency, trailer to first cache write | at most 9 cycles | 7 | bench `latency`, bank sign-off run (runs/signoff.csv) |
+| sequential journal throughput | at least 1975 records per kcycle | 1980 | bench `workload`, same run |
+| uniform-random throughput | at least 500 records per kcycle | 794 | bench `random`, same run |
 | bank cells at synthesis | about 20,000 (ceiling 40,000) | 12,924 with `COALESCE_ENTRIES` = 16 | runs/2026-12-23_coalesce_sizing.rst |
 | top cells at synthesis, banks as black boxes | about 17,000 (ceiling 34,000) | 20,277 | make ci at 5faa32c |
-| SLVT share | at most 28 % | bank 7.8 %, top 6.3 % (synthesis) | make ci at 5faa32c |
-| bank outline | about 2.5:1, 52 % once routed | 189.05 x 76.68 um (2.47:1), 51 % placed | runs/2026-12-23_bank_place.rst |
-| bank setup slack at 1.25 ns, slow corner, placed | within about 5 % of the period | +129 ps, TNS 0 (ideal clocks) | runs/2026-12-23_bank_place.rst |
-| top placement | placed at full size, setup within about 5 % | placed through detailed placement: 815.2 x 180.6 um die, 22,332 top cells, 0 global-route overflow; func setup at the slow corner -387 ps (TNS -1.35 ns) from the core reset synchronizer to east-edge outputs | runs/2026-12-23_top_place.rst, second run |
-| withdrawn fakeram_256x128 | none at any level | none in 75 files read | make ci at 5faa32c |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff --only mutants at 5de4ba7, runs/2026-12-23_function.rst |
-| coverage | 90 % of lines and branches | 99.8 % of lines, 99.3 % of branches | signoff --only coverage at 2ccc71a (not in CI) |
-| static IR drop | 1.0 % bank, 1.5 % top | not run (no routed database) | |
-| hold, clock skew, routing, DRC, LVS | sign-off | not run | |
+| bank setup and hold, both modes, slow, typical and fast | met | setup +110.7 ps, hold +12.2 ps | bank sign-off run |
+| bank power at the workload | reported | 30.29 mW, 26.6 mW of it the SRAMs' 1.5 mW each (estimate) | bank sign-off run |
+| bank static IR drop | at most 1.0 % | 0.72 % (5.07 mV), estimate on the SRAMs' given power | bank sign-off run |
+| bank DRC, LVS, antenna, equivalence, crossings, gate-level bench | pass | pass (ASAP7 has no LVS deck and no antenna rules: metal traced to cell pins) | bank sign-off run |
+| routed bank utilization | 52 % | 56.2 % (miss, 7,898 hold buffers) | `make check-bank-utilization` on the routed bank before the ECO |
+| bank clock insertion, SRAM clock against its flops | the project's clock tree check | 296 ps insertion (limit 250), SRAMs up to 55 ps after the flops (limit 50) | `make check-clock-tree` on the routed bank before the ECO |
+| top placement, slow corner, ideal clocks | within about 5 % of the period | +57.1 ps, TNS 0, 22,253 top cells | runs/2026-12-24_top_place_third.rst |
+| top clock tree | balanced | clk_core flops 205 to 530 ps (trunk), setup -228.5 ps at scan-enable pins, hold +18.8 ps | runs/2026-12-24_top_clock_tree.rst |
+| top global route | no overflow | about 9,100 overflowed gcells on the 64 bank scan nets | runs/2026-12-24_top_clock_tree.rst |
+| withdrawn fakeram_256x128 | none at any level | none | make ci |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | runs/2026-12-24_bench_test_mode.rst |
+| coverage | 90 % of lines and branches | 99.78 % of lines, 99.53 % of branches | runs/2026-12-24_bench_test_mode.rst, and in CI |
+| SLVT share | at most 28 % | bank 3.4 % (routed, before the ECO), top 2.7 % (placed) | `make check-slvt` on those databases |
+| top static IR drop, summed drop | 1.5 %, 2.5 % summed | not run (no routed top) | |
 
-Timing through an SRAM rests on the fakeram_256x64's typical-only Liberty
-(derated by 10 %), so those slacks are estimates.
+Timing through an SRAM, and the SRAMs' power and drop, rest on the
+fakeram_256x64's typical-only Liberty (derated by 10 % in timing) and the
+specification's 1.5 mW per SRAM, so those figures are estimates.
+
+The layout of the routed bank (`make picture-bank-routed`, from the ECO
+database of the signed-off run):
+
+![jre_bank routed](doc/images/bank_routed.png)
+
+The worst setup and hold paths of each mode and corner of the bank's
+sign-off run are in runs/excerpts/jre_bank_timing.txt
+(`scripts/timing_excerpts.py`).
 
 ## Memory rebanking
 
@@ -92,52 +111,79 @@ Debian package `rumur`.
     make ci
 
 `.ci/run` calls it on a clean checkout. It runs `signoff run --only
-lock,design,bench,mutants` on jre_top and `--only lock,design,bench` on
+lock,design,bench,mutants,coverage` on jre_top (signoff/jre_top_early.toml,
+which reads the bank by its RTL) and `--only lock,design,bench` on
 jre_bank, the bank's flow through placement with the flow's own checks and
 the floorplan check (and its bad case), `signoff run --early` on the placed
 bank and on the synthesized top, the withdrawn-shape check and its bad
-cases, the reference model's tests and the unit benches. `make help` lists
-every target. `make model` runs the Murphi models (outside CI).
+cases, the reference model's tests, the unit benches and the spoiled-RTL
+case of the testbench (`make bench-bad`). `make help` lists every target.
+`make model` runs the Murphi models (outside CI).
+
+`make signoff` rebuilds both levels from the committed files to GDS (the
+bank, its port-buffer ECO, its views one corner a session, the top on
+them), runs `signoff run` whole on each level with `--record`, and then the
+project's own checks and their spoiled cases: the scan shift simulation
+through every chain (`scan-sim-bank`, `scan-sim-top`), the four-state
+reset simulation (`four-state`), SLVT share, the pass-through's two flop
+stages, clock skew and insertion with the SRAM and bank clock pins, routed
+bank utilization, the summed IR drop and flat timing across both levels.
+Stage restarts follow the content of the committed files
+(`scripts/keep_mtimes.py`), not their dates.
 
 ## What is closed and what is open
 
-Closed in this stage:
+Closed:
 
 - The specification (`doc/specification.rst`), the interface
   (`doc/interface.rst`), the integration notes and the review table with
   DR-1 to DR-17, the second reading's R2-1 to R2-3 and the faults found
   during design (I-1 to I-4).
-- Both Murphi models pass (`make model`: jre_apply_pipe 2,084,636 states,
-  jre_messages 3,309,252 states, each under five minutes), and their broken
-  copies fail (`make model-fault`). The message model's counterexample is
-  review row I-1.
+- Both Murphi models pass (`make model`), and their broken copies fail
+  (`make model-fault`). The message model's counterexample is review row
+  I-1 and the testbench's `torn` run.
 - The full RTL at full size: eight `jre_bank` partitions with seven
   fakeram_256x64 each and `COALESCE_ENTRIES` = 16, and every unit of the
-  top. The reference model (`make refmodel`) and the unit benches pass.
-- The testbench: ten runs, all passing on the RTL in 9.8 s, with the three
-  figures inside their bounds.
-- Constraints for `func` and `shift` at both levels, and `signoff run
-  --early` passing on the placed bank and the synthesized top.
-- The bank's flow through detailed placement on its designed floorplan,
-  with scan swap and eight stitched chains, held to its targets by the
-  floorplan check.
+  top, with a local copy of the synchronized core reset for each unit
+  (`jre_reset_tree`). The reference model and the unit benches pass.
+- The testbench: eleven runs, all passing, with the three figures inside
+  their bounds; mutants 27 of 30 and coverage 99.78 % / 99.53 %, in CI.
+- `jre_bank` routed to GDS with no routing violation and signed off
+  (`SIGNOFF PASS`), with the port-buffer ECO as a scripted stage.
+- The top placed at full size within 5 % of every period at the slow
+  corner with ideal clocks (+57.1 ps).
+- The project's own checks are written, each with a spoiled input on which
+  it fails: scan shift simulation, four-state simulation, SLVT, the
+  pass-through stages, clock tree, utilization, summed IR drop and flat
+  timing. They ran on the placed and routed bank and on the placed top
+  only (figures in the table above).
+- Stage restarts follow content.
 
 Open:
 
-- The placed top misses setup by 387 ps at the slow corner: one core reset
-  synchronizer drives the whole core's reset and gates the AXI4 valids on
-  the east edge 800 um away. It needs local copies of the synchronized reset
-  (runs/2026-12-23_top_place.rst). The pass-through fence is placed by
-  script, because the placer diverged on a fence beside the fixed banks.
-- Mutant survivors 14, 18, 19 and 95 (runs/2026-12-23_function.rst). The
-  bars pass, but each is a weakness of the testbench: 14 needs a run with
-  `test_mode` high, and 18, 19 and 95 sit on logic that other logic already
-  covers.
-- No gate-level simulation, equivalence, crossing, clock tree, routing,
-  IR-drop, DRC or LVS run has been made at either level, and the project's
-  own scan shift simulation, four-state simulation and flat timing scripts
-  are not written yet. The design is not signed off.
-- The bank flow's stage restarts follow file dates, so a fresh checkout
-  rebuilds every stage.
-- The figures of the README come from RTL simulation; the gate-level runs
-  that hold the rebanked netlists to them are still to come.
+- The top's global routing: about 9,100 overflowed gcells, nearly all on
+  the 64 bank scan nets over the banks (runs/2026-12-24_top_clock_tree.rst).
+  The next run lets global routing go on with that congestion
+  (`flow/jre_top/route.mk`); it was still running when these figures were
+  taken. Until it is routed, the top has no GDS, no whole `signoff run`
+  (so no pending rows of its own), no top or summed IR drop, and flat
+  timing, the top's scan shift simulation and four-state simulation have
+  run only on the placed top.
+- The top's clock tree: clk_core still spreads from 205 to 530 ps at the
+  flops, the gated trees of the eviction merge being latest, and the
+  banks' flops come after the top's by their own insertion.
+- The flow constraints give `scan_en` half a core period of input delay,
+  so the top's flow times the scan-enable network at 800 MHz and repairs
+  toward 2,662 false setup misses at `SE` pins. Sign-off never asks that
+  (`func` holds `scan_en` at 0 and `shift` runs at 100 MHz).
+- The bank's routed utilization is 56.2 % against 52 % (DR-16), and its
+  clock insertion and SRAM clock lateness miss the project's clock tree
+  check (signoff/pending). Both follow from about 7,900 hold buffers, most
+  at the SRAM inputs and at the inputs of late flops.
+- Mutant survivors 14, 18, 20 and 95 (runs/2026-12-24_bench_test_mode.rst):
+  each is out of reach of the ports, for the reason given there.
+- The top's views of the bank were written from the bank before its ECO.
+  The ECO changes only the eight `scan_out` paths inside the bank, but the
+  views are written again before the top's sign-off.
+- RTL freeze is not declared yet: the top's routing and sign-off may still
+  call for RTL changes.
