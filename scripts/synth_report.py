@@ -41,7 +41,16 @@ def stat_netlist(netlist, top, liberty):
 def count_wrappers(canonical):
     with open(canonical) as stream:
         text = stream.read()
+    # Each jre_reset_tree instance holds one reset flop per bit of rst_out_n
+    reset_copies = 0
+    for module, body in re.findall(r"(?ms)^module \\(jre_reset_tree\S*)\n(.*?)^end", text):
+        width = re.search(r"(?m)^\s*wire (?:width (\d+) )?output \d+ \\rst_out_n$", body)
+        if not width:
+            sys.exit(f"synth_report: no rst_out_n in {module}")
+        instances = len(re.findall(rf"(?m)^\s*cell \\{re.escape(module)}\s", text))
+        reset_copies += instances * int(width.group(1) or 1)
     return {
+        "reset_copies": reset_copies,
         "reset_sync": len(re.findall(r"(?m)^\s*cell \\jre_reset_sync(?:\$\S*)?\s", text)),
         "clock_gate_left": len(re.findall(r"(?m)^\s*cell \\jre_clock_gate(?:\$\S*)?\s", text)),
         "clock_gate_mapped": len(re.findall(rf"(?m)^\s*cell \\{CLOCK_GATE}\s", text)),
@@ -120,8 +129,9 @@ def main():
         failures.append(f"{wrappers['clock_gate_left']} jre_clock_gate instances were not mapped")
     if gates != wrappers["clock_gate_mapped"] or cells.get(CLOCK_GATE, 0) != gates:
         failures.append(f"{gates} clock gate cells for {wrappers['clock_gate_mapped']} mapped jre_clock_gate instances")
-    if reset_flops != 2 * wrappers["reset_sync"]:
-        failures.append(f"{reset_flops} DFFASRHQNx1 for {wrappers['reset_sync']} jre_reset_sync instances")
+    if reset_flops != 2 * wrappers["reset_sync"] + wrappers["reset_copies"]:
+        failures.append(f"{reset_flops} DFFASRHQNx1 for {wrappers['reset_sync']} jre_reset_sync instances"
+                        f" and {wrappers['reset_copies']} reset copies")
     with open(arguments.netlist) as stream:
         parameterized = len(re.findall(r"(?m)^\s*\S+\s+#\(", stream.read()))
     if parameterized:
