@@ -68,3 +68,26 @@ the placed top. Why the global router routes them across the banks is not
 found yet. The next run lets global routing go on with the congestion
 (``-allow_congestion``) so that the detailed router's tracks decide
 (``flow/jre_top/route.mk``).
+
+Global route with the congestion allowed
+----------------------------------------
+
+The run of commit 173712a (``flow/jre_top/route.mk``, the trunk's clock
+tree copied from the trial) routed globally in 1,473 s with 9,148
+overflowed gcells, about the same as before. The flow's repair after it
+then failed:
+
+::
+
+    [INFO RSZ-0034] Found 94 slew violations.
+    [INFO RSZ-0038] Inserted 108 buffers in 62 nets.
+    [ERROR DPL-0036] Detailed placement failed.
+
+The cells that could not be legalized are ``wire*`` buffers that the
+repair put on long nets, among them the bank scan nets, at points over the
+banks where there are no rows. The bank scan nets are the cause of both
+faults: each runs about 77 um on M7 over a bank between its port and its
+buffers in the spine. The next run should keep the repair off those nets
+(or give them their buffers on the die edge side of the spine) and find
+why the global router routes them against zero horizontal capacity. No
+detailed route of the top was run.

@@ -48,7 +48,7 @@ netlist inside the top's RTL.
 | bank clock insertion, SRAM clock against its flops | the project's clock tree check | 296 ps insertion (limit 250), SRAMs up to 55 ps after the flops (limit 50) | `make check-clock-tree` on the routed bank before the ECO |
 | top placement, slow corner, ideal clocks | within about 5 % of the period | +57.1 ps, TNS 0, 22,253 top cells | runs/2026-12-24_top_place_third.rst |
 | top clock tree | balanced | clk_core flops 205 to 530 ps (trunk), setup -228.5 ps at scan-enable pins, hold +18.8 ps | runs/2026-12-24_top_clock_tree.rst |
-| top global route | no overflow | about 9,100 overflowed gcells on the 64 bank scan nets | runs/2026-12-24_top_clock_tree.rst |
+| top global route | no overflow | 9,148 overflowed gcells, nearly all on the 64 bank scan nets; repair then failed to legalize | runs/2026-12-24_top_clock_tree.rst |
 | withdrawn fakeram_256x128 | none at any level | none | make ci |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | runs/2026-12-24_bench_test_mode.rst |
 | coverage | 90 % of lines and branches | 99.78 % of lines, 99.53 % of branches | runs/2026-12-24_bench_test_mode.rst, and in CI |
@@ -163,9 +163,10 @@ Open:
 
 - The top's global routing: about 9,100 overflowed gcells, nearly all on
   the 64 bank scan nets over the banks (runs/2026-12-24_top_clock_tree.rst).
-  The next run lets global routing go on with that congestion
-  (`flow/jre_top/route.mk`); it was still running when these figures were
-  taken. Until it is routed, the top has no GDS, no whole `signoff run`
+  With the congestion allowed (`flow/jre_top/route.mk`), the flow's repair
+  after global routing put wire buffers on those nets over the banks, where
+  there are no rows, and legalization failed (DPL-0036). Until it is
+  routed, the top has no GDS, no whole `signoff run`
   (so no pending rows of its own), no top or summed IR drop, and flat
   timing, the top's scan shift simulation and four-state simulation have
   run only on the placed top.
