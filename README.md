@@ -44,7 +44,7 @@ netlist inside the top's RTL.
 | bank power at the workload | reported | 30.29 mW, 26.6 mW of it the SRAMs' 1.5 mW each (estimate) | bank sign-off run |
 | bank static IR drop | at most 1.0 % | 0.72 % (5.07 mV), estimate on the SRAMs' given power | bank sign-off run |
 | bank DRC, LVS, antenna, equivalence, crossings, gate-level bench | pass | pass (ASAP7 has no LVS deck and no antenna rules: metal traced to cell pins) | bank sign-off run |
-| routed bank utilization | 52 % | 56.2 % (miss, 7,898 hold buffers) | `make check-bank-utilization` on the routed bank before the ECO |
+| routed bank utilization | 52 % | 56.2 % (miss, 7,898 hold buffers) | `make check-bank-utilization` on the signed-off ECO database |
 | bank clock insertion, SRAM clock against its flops | the project's clock tree check | 296 ps insertion (limit 250), SRAMs up to 55 ps after the flops (limit 50) | `make check-clock-tree` on the routed bank before the ECO |
 | top placement, slow corner, ideal clocks | within about 5 % of the period | +57.1 ps, TNS 0, 22,253 top cells | runs/2026-12-24_top_place_third.rst |
 | top clock tree | balanced | clk_core flops 205 to 530 ps (trunk), setup -228.5 ps at scan-enable pins, hold +18.8 ps | runs/2026-12-24_top_clock_tree.rst |
