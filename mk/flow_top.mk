@@ -15,7 +15,7 @@ TOP_STAGE_INPUTS = \
   3_3_place_gp.odb:flow/jre_top/post_global_place.tcl,flow/jre_top/scan_stitch.tcl \
   3_5_place_dp.odb:flow/common/place_checks.tcl \
   4_1_cts.odb:flow/jre_top/cts_route.mk,flow/jre_top/clock_trunk.tcl,flow/common/cts_pre.tcl,flow/common/cts_post.tcl \
-  5_1_grt.odb:flow/jre_top/route.mk
+  5_1_grt.odb:flow/jre_top/route.mk,flow/jre_top/grt_layers.tcl
 
 .PHONY: top-stale
 top-stale:
@@ -191,3 +191,12 @@ check-floorplan-top-bad: $(TOP_CHECK_ODB) $(TOP_WORK)/settings_$(TOP_VARIANT).tx
 	  grep -q "^FAIL $$miss" $(TOP_WORK)/bad/check.log || { echo "the check missed: $$miss"; exit 1; }; \
 	done
 	@echo "check_floorplan jre_top failed on the spoiled copy as expected"
+
+# POWER SOURCES
+# The bump feed points of the top's sign-off configuration, from the power
+# grid of the floorplan (the grid does not change after it).
+.PHONY: top-power-sources
+top-power-sources: $(TOP_RESULTS)/2_floorplan.odb ## write the [power] feed points of signoff/jre_top.toml
+	JRE_ODB=$< JRE_SOURCES=signoff/jre_top.toml $(TOP_OPENROAD) scripts/power_sources.tcl > $(TOP_WORK)/power_sources.log 2>&1 \
+	  || { tail -5 $(TOP_WORK)/power_sources.log; exit 1; }
+	grep '^power_sources' $(TOP_WORK)/power_sources.log

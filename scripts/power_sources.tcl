@@ -1,5 +1,5 @@
 # Feed points of the chip's bumps on the top's M9 straps, written as the
-# [power] sources lines of signoff/jre_top.toml.
+# [power] sources lines of signoff/jre_top.toml (make top-power-sources).
 #
 # The chip's bump array puts each rail's bumps 50 um apart in both
 # directions, with the other rail's bumps halfway between them in x, and
@@ -22,7 +22,7 @@ foreach {net_name shift} {VDD 0.0 VSS 25.0} {
   set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if { [[$box getTechLayer] getName] ne "M9" } continue
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "M9" } continue
       lappend straps [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
         [expr { [$box yMin] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
     }
@@ -50,6 +50,19 @@ foreach {net_name shift} {VDD 0.0 VSS 25.0} {
   lappend lines "sources.$net_name = \[[join $points {, }]\]"
   puts "power_sources: $net_name [llength $points] feed points"
 }
+# The lines replace those between the two marker lines of the sign-off
+# configuration named by JRE_SOURCES.
+set begin "# BEGIN power sources, written by scripts/power_sources.tcl (make top-power-sources)"
+set end "# END power sources"
+set in [open $::env(JRE_SOURCES)]
+set text [read $in]
+close $in
+set first [string first $begin $text]
+set last [string first $end $text]
+if { $first < 0 || $last < $first } {
+  error "power_sources: $::env(JRE_SOURCES) has no marker lines"
+}
+set text "[string range $text 0 [expr { $first - 1 }]]$begin\n[join $lines \n]\n[string range $text $last end]"
 set out [open $::env(JRE_SOURCES) w]
-puts $out [join $lines \n]
+puts -nonewline $out $text
 close $out

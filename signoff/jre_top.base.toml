@@ -2,6 +2,11 @@ include = "signoff/jre_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_ctl is half of clk_core with its rising edges on every other core edge,
+# and the SDC times the two together as single-cycle paths (specification,
+# section Clocks and the control crossing).
+related_clocks = [["clk_core", "clk_ctl"]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jre_top/func.sdc", "constraints/jre_top/scan_ports.sdc"]
@@ -77,3 +82,53 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*", "bank_scan_in*", "bank_scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties the scan outputs low"
+
+# RESETS AND CROSSINGS
+# Each domain's reset port is asserted asynchronously and released through
+# its own jre_reset_sync; the core's synchronizer feeds the asynchronous
+# clear of the twelve jre_reset_tree copies, and each bank synchronizes
+# rst_core_n itself (specification, section Resets). In test mode the
+# synchronizers are bypassed, and shift mode only shifts the chains.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage_first_n", "u_core_reset_sync.stage_second_n", "u_core_reset_tree.g_copy[*].copy_n"]
+modes = ["func"]
+reason = "core reset: asynchronous assertion, release through two flops on clk_core; the reset tree copies clear with the port and release one edge after the synchronizer"
+
+# The bank's own sign-off checks its synchronizer behind this pin.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_bank*.rst_core_n"]
+modes = ["func"]
+reason = "the reset pin of each bank, which releases through the bank's own two-flop jre_reset_sync on clk_core (checked by the bank's crossings check)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ctl_n"]
+to = ["u_csr.u_ctl_reset_sync.stage_first_n", "u_csr.u_ctl_reset_sync.stage_second_n"]
+modes = ["func"]
+reason = "control reset: asynchronous assertion, release through two flops on clk_ctl"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pt_n"]
+to = ["u_passthrough.u_reset_sync.stage_first_n", "u_passthrough.u_reset_sync.stage_second_n"]
+modes = ["func"]
+reason = "pass-through reset: asynchronous assertion, release through two flops on clk_pt"
+
+# Each reset also reaches the other synchronous domain through a plain
+# two-flop jre_sync, never through an asynchronous clear (specification,
+# section Resets).
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_csr.u_core_reset_on_ctl.stage_first"]
+reason = "core reset seen on clk_ctl, which gates the AXI4-Lite readies"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_ctl_n"]
+to = ["u_csr.u_ctl_reset_on_core.stage_first"]
+reason = "control reset seen on clk_core, which gates the control commands"

@@ -9,7 +9,13 @@ source constraints/jre_top/scan_ports.sdc
 # the reset bypass and would make false input-to-output paths.
 unset_case_analysis [get_ports scan_en]
 
+# No sign-off mode times scan_en: func holds it at 0 and shift at 1, and in
+# shift the clocks run at 100 MHz. The flow gives it the whole
+# core period from the mean clock arrival, which is still eight times less
+# than shift needs, and no hold check, so that neither setup repair nor
+# hold buffers go to a net that sign-off never times. The paths from the
+# scan inputs keep their budgets and their hold checks.
 set core [at_mean_arrival clk_core]
-set scan_budget [expr {[get_property [get_clocks clk_core] period] / 2.0}]
-set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]

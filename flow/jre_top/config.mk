@@ -10,7 +10,8 @@ JRE_TOP_HOOKS = $(JRE_ROOT)/flow/jre_top
 export PLATFORM_DIR = $(JRE_ROOT)/build/platform/asap7
 export WORK_HOME = $(JRE_ROOT)/build/flow/jre_top
 export FLOW_VARIANT ?= base
-export NUM_CORES = 4
+# The top runs alone on the machine, on eight threads.
+export NUM_CORES = 8
 
 # SYNTHESIS
 # The top is synthesized by the project's synthesis rule with jre_bank as a
@@ -83,6 +84,10 @@ export JRE_SCAN_EXCLUDE = u_csr.u_core_reset_on_ctl.* u_csr.u_ctl_reset_on_core.
 export JRE_M7_STRAP_WIDTH = 0.544
 export JRE_M7_STRAP_PITCH = 5.4
 export JRE_M7_STRAP_OFFSET = 1.35
+# The global router's column width on this platform, read from its route
+# guides. pins.tcl places each bank scan port in a column that no strap
+# narrows, one port to a column (flow/jre_top/grt_layers.tcl says why).
+export JRE_GCELL_UM = 0.57
 export PDN_TCL = $(JRE_TOP_HOOKS)/pdn.tcl
 export POST_PDN_TCL = $(JRE_HOOKS)/pdn_checks.tcl
 export PRE_FINAL_REPORT_TCL = $(JRE_TOP_HOOKS)/layer_rc.tcl

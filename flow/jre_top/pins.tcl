@@ -40,8 +40,9 @@ set strap_clearance [expr { [$m7 getPitchX] + [$m7 getWidth] / 2 }]
 
 proc jre_clear_of_straps { x } {
   upvar strap_width width strap_half_pitch half_pitch strap_offset offset strap_clearance clearance
+  # pdngen centres each strap on the offset plus a multiple of the half pitch.
   set position [expr { ($x - $offset) % $half_pitch }]
-  return [expr { $position > $width + $clearance && $position < $half_pitch - $clearance }]
+  return [expr { $position > $width / 2 + $clearance && $position < $half_pitch - $width / 2 - $clearance }]
 }
 
 # TRACK SLOTS
@@ -156,7 +157,37 @@ foreach edge {north south} prefix {ptn_ pts_} pair {{clk_pt rst_pt_n} {clk_core 
 # BANK SCAN PORTS
 # Each bank's chains enter and leave on the die edge beside the bank and
 # reach it on M7, the one layer free over a bank. A pin takes the free M7
-# track nearest the bank's own scan pin.
+# track nearest the bank's own scan pin whose whole global-route column
+# (JRE_GCELL_UM wide, counted from the die origin) is clear of the straps:
+# over a bank no horizontal layer is free, so a net that starts in a column
+# that a strap narrows cannot step aside to another one.
+set gcell [expr { round($::env(JRE_GCELL_UM) * $dbu) }]
+proc jre_column_clear_of_straps { x } {
+  upvar gcell gcell strap_width width strap_half_pitch half_pitch strap_offset offset strap_clearance clearance
+  set low [expr { ($x / $gcell) * $gcell }]
+  set high [expr { $low + $gcell }]
+  # pdngen centres each strap on the offset plus a multiple of the half pitch.
+  set centre [expr { $offset + (($low - $offset) / $half_pitch) * $half_pitch }]
+  foreach strap [list [expr { $centre - $half_pitch }] $centre [expr { $centre + $half_pitch }] \
+                   [expr { $centre + 2 * $half_pitch }]] {
+    set start [expr { $strap - $width / 2 }]
+    if { $low < $start + $width + $clearance && $high > $start - $clearance } {
+      return 0
+    }
+  }
+  return 1
+}
+# One pin to a column: with two or three, the global router moved nets to
+# other columns on M6 over the bank, where M6 is blocked (a probe with only
+# the bank scan nets).
+set column_limit 1
+set column_use [dict create]
+proc jre_column_count { use column } {
+  if { [dict exists $use $column] } {
+    return [dict get $use $column]
+  }
+  return 0
+}
 set bank [[ord::get_db] findMaster jre_bank]
 set m7_tracks [[$block findTrackGrid $m7] getGridX]
 for { set index 0 } { $index < 8 } { incr index } {
@@ -173,13 +204,14 @@ for { set index 0 } { $index < 8 } { incr index } {
       set target [expr { $bank_x + ([$box xMin] + [$box xMax]) / 2 }]
       set nearest [lsearch -sorted -integer -bisect $m7_tracks $target]
       set found {}
-      for { set step 0 } { $step < 200 && $found eq "" } { incr step } {
+      for { set step 0 } { $step < 600 && $found eq "" } { incr step } {
         foreach candidate [list [expr { $nearest - $step }] [expr { $nearest + 1 + $step }]] {
           set x [lindex $m7_tracks $candidate]
-          if { $found eq "" && $x ne "" && [jre_clear_of_straps $x] &&
+          if { $found eq "" && $x ne "" && [jre_column_clear_of_straps $x] &&
                [lsearch -exact $used [expr { $candidate - 1 }]] < 0 &&
                [lsearch -exact $used $candidate] < 0 &&
-               [lsearch -exact $used [expr { $candidate + 1 }]] < 0 } {
+               [lsearch -exact $used [expr { $candidate + 1 }]] < 0 &&
+               [jre_column_count $column_use [expr { $x / $gcell }]] < $column_limit } {
             set found $candidate
           }
         }
@@ -188,6 +220,7 @@ for { set index 0 } { $index < 8 } { incr index } {
         jre_fail pins "no free M7 track near scan_${direction}\[$bit\] of u_bank$index"
       }
       lappend used $found
+      dict incr column_use [expr { [lindex $m7_tracks $found] / $gcell }]
       set name "bank_scan_${direction}\[[expr { 8 * $index + $bit }]\]"
       jre_place $name M7 $edge [lindex $m7_tracks $found]
       lappend placed $name
