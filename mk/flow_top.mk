@@ -169,7 +169,7 @@ TOP_CHECK_ODB = $(TOP_RESULTS)/3_place.odb
 
 $(TOP_WORK)/settings_$(TOP_VARIANT).txt: $(TOP_CONFIG)
 	mkdir -p $(dir $@)
-	$(TOP_ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER | sed -n 's/^\([A-Z_]*\): /\1=/p' > $@
+	$(TOP_ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-JRE_GCELL_UM | sed -n 's/^\([A-Z_]*\): /\1=/p' > $@
 
 check-floorplan-top: $(TOP_CHECK_ODB) $(TOP_WORK)/settings_$(TOP_VARIANT).txt ## hold the placed jre_top to the floorplan: die, channels, banks, pin sides, fence, layers
 	FLOORPLAN_ODB=$< FLOW_SETTINGS=$(TOP_WORK)/settings_$(TOP_VARIANT).txt \
@@ -177,8 +177,9 @@ check-floorplan-top: $(TOP_CHECK_ODB) $(TOP_WORK)/settings_$(TOP_VARIANT).txt ##
 	  test $${PIPESTATUS[0]} -eq 0
 
 # The spoiled copy has a south bank turned R0, a bank moved 3 um into its
-# channel, a master pin on the west edge, a pass-through flop outside the
-# fence and a top routing layer of M8. Each must fail.
+# channel, a master pin on the west edge, a bank scan port in its
+# neighbour's column, a pass-through flop outside the fence and a top
+# routing layer of M8. Each must fail.
 check-floorplan-top-bad: $(TOP_CHECK_ODB) $(TOP_WORK)/settings_$(TOP_VARIANT).txt ## the jre_top floorplan check, expected to fail on a spoiled copy
 	mkdir -p $(TOP_WORK)/bad
 	SOURCE_ODB=$< BAD_ODB=$(TOP_WORK)/bad/placed.odb $(TOP_OPENROAD) tests/cases/floorplan_bad_top.tcl \
@@ -187,7 +188,7 @@ check-floorplan-top-bad: $(TOP_CHECK_ODB) $(TOP_WORK)/settings_$(TOP_VARIANT).tx
 	! FLOORPLAN_ODB=$(TOP_WORK)/bad/placed.odb FLOW_SETTINGS=$(TOP_WORK)/bad/settings.txt \
 	  $(TOP_OPENROAD) flow/jre_top/check_floorplan.tcl > $(TOP_WORK)/bad/check.log 2>&1
 	@for miss in 'orientation u_bank5' 'channel between columns 2 and 3' 'pin sides' \
-	             'pass-through stages' 'routing layer MAX'; do \
+	             'bank scan columns' 'pass-through stages' 'routing layer MAX'; do \
 	  grep -q "^FAIL $$miss" $(TOP_WORK)/bad/check.log || { echo "the check missed: $$miss"; exit 1; }; \
 	done
 	@echo "check_floorplan jre_top failed on the spoiled copy as expected"

@@ -361,6 +361,54 @@ foreach {key want} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
   verdict [expr { $have eq $want }] "routing layer $key" "$have, the specification's $want"
 }
 
+# BANK SCAN COLUMNS
+# Over a bank only M7 is free, so a bank scan net cannot leave the global
+# router's column that its port starts in. Each port needs a column of its
+# own (JRE_GCELL_UM wide, from the die origin) that no M7 strap narrows.
+if { ![dict exists $settings JRE_GCELL_UM] } {
+  verdict 0 "bank scan columns" "JRE_GCELL_UM is not in the flow settings"
+} else {
+  set gcell [expr { round([dict get $settings JRE_GCELL_UM] * $dbu) }]
+  set m7_spacing [[[[ord::get_db] getTech] findLayer M7] getSpacing]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if { ![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M7" } {
+          lappend straps [list [$sbox xMin] [$sbox xMax]]
+        }
+      }
+    }
+  }
+  set column_misses {}
+  set columns [dict create]
+  set scan_ports 0
+  foreach bterm [$block getBTerms] {
+    if { ![regexp {^bank_scan_(?:in|out)\[[0-9]+\]$} [$bterm getName]] } {
+      continue
+    }
+    incr scan_ports
+    set box [$bterm getBBox]
+    set column [expr { (([$box xMin] + [$box xMax]) / 2) / $gcell }]
+    set low [expr { $column * $gcell }]
+    set high [expr { $low + $gcell }]
+    if { [dict exists $columns $column] } {
+      lappend column_misses "[$bterm getName] shares a column with [dict get $columns $column]"
+    }
+    dict set columns $column [$bterm getName]
+    foreach strap $straps {
+      lassign $strap strap_low strap_high
+      if { $low < $strap_high + $m7_spacing && $high > $strap_low - $m7_spacing } {
+        lappend column_misses "[$bterm getName] in a column that a strap narrows at x [um $strap_low] um"
+        break
+      }
+    }
+  }
+  verdict [expr { $scan_ports == 128 && [llength [lsort -unique $straps]] > 0 && [llength $column_misses] == 0 }] \
+    "bank scan columns" "$scan_ports bank scan ports, [llength $straps] M7 strap pieces,\
+    [llength $column_misses] misses [lrange $column_misses 0 3]"
+}
+
 set power_layers {}
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND} } {

@@ -1,6 +1,7 @@
 # A spoiled copy of the placed jre_top for the floorplan check: a south
 # bank turned R0, a bank moved into its channel, a master pin moved to the
-# west edge and a pass-through flop taken out of the fence.
+# west edge, a bank scan port moved into the column of its neighbour and a
+# pass-through flop taken out of the fence.
 read_db $::env(SOURCE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,6 +30,21 @@ $bank setPlacementStatus FIRM
 # PIN
 place_pin -pin_name m_axi_awvalid -layer M4 -location {0 50} -pin_size {0.2 0.024} \
   -force_to_die_boundary
+
+# BANK SCAN PORT
+# bank_scan_in[0] moves two M7 tracks from bank_scan_in[1], inside the same
+# global-route column.
+set gcell [expr { round(0.57 * $dbu) }]
+set box [[$block findBTerm {bank_scan_in[1]}] getBBox]
+set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+set step [expr { 2 * [[[[ord::get_db] getTech] findLayer M7] getPitchX] }]
+if { ($x - $step) / $gcell == $x / $gcell } {
+  set x [expr { $x - $step }]
+} else {
+  set x [expr { $x + $step }]
+}
+place_pin -pin_name {bank_scan_in[0]} -layer M7 -location [list [expr { double($x) / $dbu }] [expr { double([[$block getDieArea] yMax]) / $dbu }]] \
+  -pin_size {0.032 0.2} -force_to_die_boundary
 
 # FENCE
 set group [lindex [[$block findRegion pass_through] getGroups] 0]
