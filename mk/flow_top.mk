@@ -15,7 +15,8 @@ TOP_STAGE_INPUTS = \
   3_3_place_gp.odb:flow/jre_top/post_global_place.tcl,flow/jre_top/scan_stitch.tcl \
   3_5_place_dp.odb:flow/common/place_checks.tcl \
   4_1_cts.odb:flow/jre_top/cts_route.mk,flow/jre_top/clock_trunk.tcl,flow/common/cts_pre.tcl,flow/common/cts_post.tcl \
-  5_1_grt.odb:flow/jre_top/route.mk,flow/jre_top/grt_layers.tcl
+  5_1_grt.odb:flow/jre_top/route.mk,flow/jre_top/grt_layers.tcl \
+  5_2_route.odb:flow/jre_top/drt_prepare.tcl,flow/jre_top/scan_guides.tcl
 
 .PHONY: top-stale
 top-stale:

@@ -13,3 +13,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M9
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_global_routing_layer_adjustment M8 1.0
 set_global_routing_layer_adjustment M9 1.0
+
+# Even so the global router sends some bank scan nets sideways over a bank,
+# and its incremental passes after repair then spend their time on that
+# congestion. So these 128 nets are marked special for global routing, which
+# leaves them out; repair leaves them alone too, so that no buffer lands
+# over a bank; and before detailed routing they become ordinary nets again
+# with straight guides (drt_prepare.tcl, scan_guides.tcl).
+set jre_scan_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [regexp {^bank_scan_(?:in|out)\[[0-9]+\]$} [$net getName]] } {
+    $net setSpecial
+    $net setDoNotTouch 1
+    incr jre_scan_nets
+  }
+}
+if { $jre_scan_nets != 128 } {
+  error "grt_layers: $jre_scan_nets bank scan nets, not 128"
+}
+puts "jre grt: 128 bank scan nets left to the detailed router"
