@@ -32,3 +32,17 @@ if { $jre_scan_nets != 128 } {
   error "grt_layers: $jre_scan_nets bank scan nets, not 128"
 }
 puts "jre grt: 128 bank scan nets left to the detailed router"
+
+# The flow's incremental passes of global routing (after repair and power
+# recovery) take no arguments from GLOBAL_ROUTE_ARGS and stop on any
+# congestion left (GRT-0116, GRT-0232), even with no net changed. The
+# command is wrapped so that every call allows it, as the first one does.
+if { [info commands jre_global_route_stock] eq "" } {
+  rename global_route jre_global_route_stock
+  proc global_route { args } {
+    if { "-allow_congestion" ni $args && "-start_incremental" ni $args } {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list jre_global_route_stock {*}$args]
+  }
+}

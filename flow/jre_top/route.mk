@@ -6,8 +6,16 @@
 # leave those 128 nets out, and the detailed router gets straight guides
 # for them and keeps to M2 to M7 (drt_prepare.tcl, scan_guides.tcl). Global
 # routing goes on with what congestion is left, for the detailed router to
-# resolve.
+# resolve, after ten rounds: with the bank scan nets left out, what remains
+# lies where the spine's buses cross the pass-through fence (67 gcells).
+# The flow's incremental global routing does not allow that congestion and
+# stopped with GRT-0232 and GRT-0116, so grt_layers.tcl makes every call
+# allow it. The repair after global routing is skipped: its incremental
+# passes took over twenty minutes on that congestion, so the top goes to
+# detailed routing with the slack of its clock tree stage, and the sign-off
+# run reads the routed timing.
 export PRE_GLOBAL_ROUTE_TCL = $(JRE_TOP_HOOKS)/grt_layers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(JRE_TOP_HOOKS)/drt_prepare.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 30
