@@ -35,13 +35,26 @@ puts "jre grt: 128 bank scan nets left to the detailed router"
 
 # The flow's incremental passes of global routing (after repair and power
 # recovery) take no arguments from GLOBAL_ROUTE_ARGS and stop on any
-# congestion left (GRT-0116, GRT-0232), even with no net changed. The
-# command is wrapped so that every call allows it, as the first one does.
+# congestion left (GRT-0232, GRT-0116), even with no net changed; allowed,
+# the pass left no routes for the parasitic estimate after it (EST-0005).
+# The top skips the repair after global routing and recovers no power
+# (route.mk), so nothing changes between the start and the end of a pass:
+# the wrapper below turns the passes into nothing, and fails if a cell was
+# added or removed in between.
 if { [info commands jre_global_route_stock] eq "" } {
   rename global_route jre_global_route_stock
   proc global_route { args } {
-    if { "-allow_congestion" ni $args && "-start_incremental" ni $args } {
-      lappend args -allow_congestion
+    set insts [llength [[ord::get_db_block] getInsts]]
+    if { "-start_incremental" in $args } {
+      set ::jre_incremental_insts $insts
+      puts "jre grt: incremental pass skipped, $insts instances"
+      return
+    }
+    if { "-end_incremental" in $args } {
+      if { $insts != $::jre_incremental_insts } {
+        error "jre grt: $::jre_incremental_insts instances at the start of an incremental pass, $insts at its end"
+      }
+      return
     }
     uplevel 1 [list jre_global_route_stock {*}$args]
   }
