@@ -147,7 +147,9 @@ testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
        because only M7 is free to the top over a bank.
      - Plain 12 um channels run along the west and east edges, and the banks'
        scan ports move to the north and south edges beside each bank.
-     - floorplan check, global route overflow of the top
+     - floorplan check, global route overflow of the top: none at the west
+       and east edges on the routed bank's views, 67 gcells where the spine
+       crosses the pass-through fence (runs record of the top route)
    * - DR-16
      - moderate
      - A bank outline at 52 % of the synthesized area leaves no room for the

@@ -98,8 +98,9 @@ flops on different taps of the trunk.
 Global route
 ------------
 
-With the bank scan nets left out, global routing took 4 minutes (after
-4.3 minutes of pin access) and left 67 overflowed gcells:
+With the bank scan nets left out, global routing (the flow of commit
+bee25ca) took 4.5 minutes after 4.7 minutes of pin access, and left 67
+overflowed gcells:
 
 ::
 
@@ -107,8 +108,65 @@ With the bank scan nets left out, global routing took 4 minutes (after
     Total 67; 35,374 nets, 539,499 um
 
 All of them lie where the spine's buses cross the pass-through fence at the
-middle channel (x 399 to 413 um, y 77 to 108 um). Thirty rounds, against
-the ten now, did not clear them. The flow's incremental passes stopped the
-stage twice on them (GRT-0232 after repair, GRT-0116 after power recovery,
-with no net changed), so every pass now allows the congestion and the
-repair after global routing is skipped (``flow/jre_top/route.mk``).
+middle channel, at the fence's west edge (43 markers in the congestion
+report, x 399.0 to 401.9 um, y 75.8 to 104.9 um). Thirty rounds, against the
+ten now, did not clear them. The flow's incremental passes stopped the stage
+twice on them (GRT-0232 after repair, GRT-0116 after power recovery, with no
+net changed), and a pass made to allow the congestion left no routes for the
+parasitic estimate after it (EST-0005). So the repair after global routing
+is skipped, and with it every change between the start and the end of an
+incremental pass; ``grt_layers.tcl`` turns those passes into nothing and
+fails if a cell was added or removed in between. Antenna repair is skipped
+too: ASAP7 has no antenna rules and the platform no diode cell (GRT-0246),
+and ``check_antennas`` found no violation (``flow/jre_top/route.mk``).
+
+Detailed route
+--------------
+
+The detailed router (twelve threads, ``drt_prepare.tcl``) laid the bank
+scan nets on their straight guides and routed everything on M2 to M7: after
+its first pass, 493,317 um of wire, none on M8 or M9, 13,871 um on M7 (of
+which about 9,900 um are the bank scan nets' columns), and 12,938
+violations, most of them on M2 and M3 in the spine:
+
+::
+
+    Viol/Layer      M1     M2    V2     M3    V3    M4    V4    M5    V5    M6    V6   M7
+    CutSpcTbl        0      0     0      0   282     0   172     0    21     0     6    0
+    EOL              0    365     0    131     0    89     0    32     0     4     0    0
+    Metal Spacing   10    214     0    475     0   297     0   230     0   677     0    2
+    Recheck         16   2241     0   1262     0   315     0    48     0    51     0    1
+    Short            0    967    35   1540    11   329    20    63     3    93     1    5
+    eolKeepOut       0   2058     0    263     0   424     0   110     0    66     0    9
+
+The later passes, each with its elapsed time:
+
+==========  ==========  ============
+pass        violations  elapsed
+==========  ==========  ============
+0           12,938      19 min
+1           2,526       23 min
+2           2,008       8 min
+3           326         6 min
+4           208         3 min
+5           (running)
+==========  ==========  ============
+
+When this record was written the router was in its sixth pass, with at
+most 30 allowed (``DETAILED_ROUTE_END_ITERATION``); fill, the final report
+and the GDS with the banks merged follow in the same ``make top-gds``.
+
+What is open
+------------
+
+- The top's detailed routing, its fill, final report and GDS with the
+  banks merged, and then the whole ``signoff run`` at the top, with every
+  miss in ``signoff/pending``; then the project's own checks on the routed
+  top (flat timing, summed IR drop, scan shift and four-state simulations,
+  pass-through stages, clock tree, SLVT), the layout picture and the timing
+  excerpts.
+- Timing after routing: the repair after global routing is skipped, so the
+  routed top's setup and hold come from the tree stage's repair; the last
+  misses are for an ECO stage on the routed database, as at the bank.
+- The cause inside the global router of the bank scan nets' sideways routes
+  was not found; the straight guides stand in for it.

@@ -25,4 +25,5 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-24  jre_bank (9590834)     detailed route   +103.6 grt                         0         0      2,906 um2 cells, 56.2 %     bank to GDS
 2026-12-24  jre_bank (ada1422)      signed off       +110.7      0           +12.2     0         0      SIGNOFF PASS                bank to GDS, sign-off run
 2026-12-24  jre_top (c485bb2)      global route     -228.5 cts              +18.8     9,109             clk_core skew 325 ps        top clock tree and global route
+2026-12-24  jre_top (bee25ca)      global route     -16.4 cts   -41         +19.7     67                10,554 hold buffers         top route
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================

@@ -24,9 +24,11 @@ This is the first full pass. `jre_bank` is routed, through a scripted ECO,
 to GDS and **signed off** (`SIGNOFF PASS jre_bank`: the bank flow of commit 9590834, the ECO of
 commit ada1422, and a whole `signoff run` at ada1422 whose figures are in
 runs/signoff.csv; runs/2026-12-24_bank_route.rst).
-`jre_top` is placed and has its clock tree, but its global routing did not
-converge (runs/2026-12-24_top_clock_tree.rst), so the top has no routed
-database, no GDS and no whole `signoff run` yet, and the design as a whole
+`jre_top` is placed, has its clock trees and is globally routed on the
+routed bank's views (flow of commit bee25ca), with its bank scan nets
+over the banks on M7 as the floorplan intends; its detailed routing had
+not finished when this was written (runs/2026-12-24_top_route.rst). So the
+top has no GDS and no whole `signoff run` yet, and the design as a whole
 is **not signed off**.
 
 Each figure names the run that gave it. The testbench figures are from the
@@ -47,8 +49,8 @@ netlist inside the top's RTL.
 | routed bank utilization | 52 % | 56.2 % (miss, 7,898 hold buffers) | `make check-bank-utilization` on the signed-off ECO database |
 | bank clock insertion, SRAM clock against its flops | the project's clock tree check | 296 ps insertion (limit 250), SRAMs up to 55 ps after the flops (limit 50) | `make check-clock-tree` on the routed bank before the ECO |
 | top placement, slow corner, ideal clocks | within about 5 % of the period | +57.1 ps, TNS 0, 22,253 top cells | runs/2026-12-24_top_place_third.rst |
-| top clock tree | balanced | clk_core flops 205 to 530 ps (trunk), setup -228.5 ps at scan-enable pins, hold +18.8 ps | runs/2026-12-24_top_clock_tree.rst |
-| top global route | no overflow | 9,148 overflowed gcells, nearly all on the 64 bank scan nets; repair then failed to legalize | runs/2026-12-24_top_clock_tree.rst |
+| top clock tree | balanced | clk_core flops 165 to 534 ps (trunk), setup -16.4 ps, hold +19.7 ps after 10,554 hold buffers (flow, slow corner) | runs/2026-12-24_top_route.rst |
+| top global route | no overflow | 67 overflowed gcells where the spine crosses the pass-through fence, the 128 bank scan nets left to the detailed router | runs/2026-12-24_top_route.rst |
 | withdrawn fakeram_256x128 | none at any level | none | make ci |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | runs/2026-12-24_bench_test_mode.rst |
 | coverage | 90 % of lines and branches | 99.78 % of lines, 99.53 % of branches | runs/2026-12-24_bench_test_mode.rst, and in CI |
@@ -118,7 +120,9 @@ the floorplan check (and its bad case), `signoff run --early` on the placed
 bank and on the synthesized top, the withdrawn-shape check and its bad
 cases, the reference model's tests, the unit benches and the spoiled-RTL
 case of the testbench (`make bench-bad`). `make help` lists every target.
-`make model` runs the Murphi models (outside CI).
+`make model` runs the Murphi models (outside CI). A clean clone of commit
+bee25ca ran `.ci/run` with an empty HOME in 21 minutes, on five cores
+beside the top's flow.
 
 `make signoff` rebuilds both levels from the committed files to GDS (the
 bank, its port-buffer ECO, its views one corner a session, the top on
@@ -129,7 +133,19 @@ reset simulation (`four-state`), SLVT share, the pass-through's two flop
 stages, clock skew and insertion with the SRAM and bank clock pins, routed
 bank utilization, the summed IR drop and flat timing across both levels.
 Stage restarts follow the content of the committed files
-(`scripts/keep_mtimes.py`), not their dates.
+(`scripts/keep_mtimes.py`), not their dates. The top alone goes to GDS on
+the routed bank's views with `make top-gds TOP_BANK=routed`, and its bump
+feed points are written into its sign-off configuration by
+`make top-power-sources`.
+
+## RTL freeze
+
+The RTL is frozen at commit 4822887, the last change to `rtl/` (each core
+unit's own copy of the synchronized core reset, review row I-5). The runs
+of the first full pass call for no further RTL change: the top's routing
+faults were in the flow and the pin placement, not in the logic. A later
+RTL change needs a reason from a report, a review row or a failing test,
+named in its commit message.
 
 ## What is closed and what is open
 
@@ -138,11 +154,11 @@ Closed:
 - The specification (`doc/specification.rst`), the interface
   (`doc/interface.rst`), the integration notes and the review table with
   DR-1 to DR-17, the second reading's R2-1 to R2-3 and the faults found
-  during design (I-1 to I-4).
+  during design (I-1 to I-5).
 - Both Murphi models pass (`make model`), and their broken copies fail
   (`make model-fault`). The message model's counterexample is review row
   I-1 and the testbench's `torn` run.
-- The full RTL at full size: eight `jre_bank` partitions with seven
+- The full RTL at full size, frozen: eight `jre_bank` partitions with seven
   fakeram_256x64 each and `COALESCE_ENTRIES` = 16, and every unit of the
   top, with a local copy of the synchronized core reset for each unit
   (`jre_reset_tree`). The reference model and the unit benches pass.
@@ -150,41 +166,45 @@ Closed:
   their bounds; mutants 27 of 30 and coverage 99.78 % / 99.53 %, in CI.
 - `jre_bank` routed to GDS with no routing violation and signed off
   (`SIGNOFF PASS`), with the port-buffer ECO as a scripted stage.
-- The top placed at full size within 5 % of every period at the slow
-  corner with ideal clocks (+57.1 ps).
+- The top's global routing: the bank scan nets now run straight over
+  their banks on M7 (runs/2026-12-24_top_route.rst), and the crossings of
+  the top pass `signoff run --only crossings` with their entries (on the
+  placed top of the first pass).
 - The project's own checks are written, each with a spoiled input on which
   it fails: scan shift simulation, four-state simulation, SLVT, the
-  pass-through stages, clock tree, utilization, summed IR drop and flat
-  timing. They ran on the placed and routed bank and on the placed top
-  only (figures in the table above).
+  pass-through stages, clock tree, utilization, summed IR drop, flat
+  timing, and the floorplan check's bank scan columns.
 - Stage restarts follow content.
 
 Open:
 
-- The top's global routing: about 9,100 overflowed gcells, nearly all on
-  the 64 bank scan nets over the banks (runs/2026-12-24_top_clock_tree.rst).
-  With the congestion allowed (`flow/jre_top/route.mk`), the flow's repair
-  after global routing put wire buffers on those nets over the banks, where
-  there are no rows, and legalization failed (DPL-0036). Until it is
-  routed, the top has no GDS, no whole `signoff run`
-  (so no pending rows of its own), no top or summed IR drop, and flat
-  timing, the top's scan shift simulation and four-state simulation have
-  run only on the placed top.
-- The top's clock tree: clk_core still spreads from 205 to 530 ps at the
-  flops, the gated trees of the eviction merge being latest, and the
-  banks' flops come after the top's by their own insertion.
-- The flow constraints give `scan_en` half a core period of input delay,
-  so the top's flow times the scan-enable network at 800 MHz and repairs
-  toward 2,662 false setup misses at `SE` pins. Sign-off never asks that
-  (`func` holds `scan_en` at 0 and `shift` runs at 100 MHz).
+- The top's detailed routing: the top of this pass, on the routed bank's
+  views, is globally routed with 67 overflowed gcells where the spine
+  crosses the pass-through fence, and its detailed routing was started
+  with the bank scan nets on straight M7 guides; when this was written it
+  was converging (12,938 violations after its first pass, 208 after its
+  fifth, of at most 30). So the top has
+  no routed database, no GDS and no whole `signoff run` yet (no pending rows
+  of its own), and no top or summed IR drop; flat timing, the top's scan
+  shift simulation and four-state simulation have run only on the placed
+  top of the first pass. The bump feed points (`make top-power-sources`)
+  and the top's crossing entries are in its sign-off configuration.
+- The top's repair after global routing is skipped (runs/2026-12-24_top_route.rst):
+  its routed timing is read by the sign-off run and closed by an ECO stage,
+  as at the bank. The flow's figure before routing is -16.4 ps at the slow
+  corner.
 - The bank's routed utilization is 56.2 % against 52 % (DR-16), and its
   clock insertion and SRAM clock lateness miss the project's clock tree
   check (signoff/pending). Both follow from about 7,900 hold buffers, most
   at the SRAM inputs and at the inputs of late flops.
+- The top's clock tree: clk_core spreads from 165 to 534 ps at the flops,
+  the eviction merge's gated trees being latest, and the hold repair adds
+  10,554 buffers; its worst endpoints were at the clk_ctl to clk_core
+  crossing and at scan inputs.
 - Mutant survivors 14, 18, 20 and 95 (runs/2026-12-24_bench_test_mode.rst):
-  each is out of reach of the ports, for the reason given there.
-- The top's views of the bank were written from the bank before its ECO.
-  The ECO changes only the eight `scan_out` paths inside the bank, but the
-  views are written again before the top's sign-off.
-- RTL freeze is not declared yet: the top's routing and sign-off may still
-  call for RTL changes.
+  each is out of reach of the ports, for the reason given there; no test
+  kills them.
+- The top's configuration says eight threads (`NUM_CORES`), but the
+  project's synthesis settings on the command line give four, so the top's
+  flow ran on four; its detailed router runs on twelve
+  (`flow/jre_top/drt_prepare.tcl`).
