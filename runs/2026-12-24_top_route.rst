@@ -149,10 +149,15 @@ pass        violations  elapsed
 2           2,008       8 min
 3           326         6 min
 4           208         3 min
-5           (running)
+5           181         3 min
+6           185         3 min
+7           142         2 min
+8           134         2 min
+9           113         3 min
+10          (running)
 ==========  ==========  ============
 
-When this record was written the router was in its sixth pass, with at
+When this record was written the router was in its eleventh pass, with at
 most 30 allowed (``DETAILED_ROUTE_END_ITERATION``); fill, the final report
 and the GDS with the banks merged follow in the same ``make top-gds``.
 

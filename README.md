@@ -182,8 +182,8 @@ Open:
   views, is globally routed with 67 overflowed gcells where the spine
   crosses the pass-through fence, and its detailed routing was started
   with the bank scan nets on straight M7 guides; when this was written it
-  was converging (12,938 violations after its first pass, 208 after its
-  fifth, of at most 30). So the top has
+  was converging (12,938 violations after its first pass, 113 after its
+  tenth, of at most 30). So the top has
   no routed database, no GDS and no whole `signoff run` yet (no pending rows
   of its own), and no top or summed IR drop; flat timing, the top's scan
   shift simulation and four-state simulation have run only on the placed
