@@ -49,10 +49,17 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/jre_top/$(TOP_VARIANT)
 # The project's synthesis settings go on the command line, where the
 # platform cannot overwrite DONT_USE_CELLS, and ORFS runs with -j1, as for
 # the bank.
+# With the bank's GDS merged, the cells left without layout are the banks'
+# fakeram_256x64, which the kit has as LEF only; without it, the banks
+# themselves. This setting on the command line stands over the one in
+# flow/jre_top/cts_route.mk, which allowed nothing empty with the bank's GDS
+# (the first merge stopped on fakeram_256x64), and which is left as it is
+# so that its content does not restart the clock tree stage.
 TOP_BANK_GDS_routed = $(abspath $(BANK_ECO_RESULTS)/6_final.gds)
+TOP_GDS_ALLOW_EMPTY = $(if $(TOP_BANK_GDS_$(TOP_BANK)),fakeram_256x64,jre_bank)
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   FLOW_VARIANT=$(TOP_VARIANT) JRE_BANK_VIEWS=$(TOP_VIEWS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
-  JRE_BANK_GDS=$(TOP_BANK_GDS_$(TOP_BANK)) \
+  JRE_BANK_GDS=$(TOP_BANK_GDS_$(TOP_BANK)) GDS_ALLOW_EMPTY=$(TOP_GDS_ALLOW_EMPTY) \
   $(SYNTH_SETTINGS)
 
 # Started from a netlist, ORFS writes no 1_1_yosys_canonicalize.rtlil, and
@@ -136,6 +143,36 @@ top-route: top-cts ## jre_top global route with antenna repair, then detailed ro
 
 top-gds: top-route ## jre_top fill, final report and GDS with the banks merged (TOP_BANK=routed)
 	$(TOP_SYNTH_KEEP); $(TOP_ORFS) finish
+
+# TIMING ECO
+# A scripted stage on the routed top (TOP_BANK=routed): the resizer mends
+# the setup misses of the routed layout by threshold-voltage swaps alone,
+# which keep every cell's outline and pins, so nothing is placed or routed
+# again (flow/common/eco_timing.tcl). The result is the fill database of the
+# results variant eco, from which ORFS writes the final report and the GDS
+# with the banks merged.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jre_top/eco
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/jre_top/eco
+
+.PHONY: top-eco
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_WORK)/results/asap7/jre_top/final/6_final.odb flow/common/eco_timing.tcl
+	@test "$(TOP_BANK)" = routed || { echo "top-eco needs TOP_BANK=routed"; exit 1; }
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
+	rm -f $(TOP_ECO_RESULTS)/6_*
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	JRE_ECO_IN=$(abspath $(TOP_RESULTS))/6_final.odb JRE_ECO_SDC=$(abspath $(TOP_RESULTS))/6_final.sdc \
+	JRE_ECO_OUT=$(abspath $(TOP_ECO_RESULTS))/6_1_fill.odb JRE_ECO_SETUP_MARGIN=5 \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	@grep '^jre eco' $(TOP_ECO_LOGS)/6_0_eco.log
+	@test -f $(TOP_ECO_RESULTS)/6_1_fill.odb && grep -q '^jre eco: written' $(TOP_ECO_LOGS)/6_0_eco.log \
+	  || { echo "the top's ECO stopped before writing its database"; tail -5 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1; }
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	test -f $@ && test -f $(TOP_ECO_RESULTS)/6_final.gds
+
+top-eco: ## jre_top timing ECO on the routed database, with its final report and GDS (TOP_BANK=routed)
+	$(MAKE) --no-print-directory TOP_BANK=routed top-gds
+	$(MAKE) --no-print-directory TOP_BANK=routed $(TOP_ECO_RESULTS)/6_final.odb
 
 # TIMING AND CONGESTION OF THE PLACED TOP
 # Both read 3_place.odb in a session of their own: timing with the slow

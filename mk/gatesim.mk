@@ -5,7 +5,7 @@
 # an earlier stage; a database that is missing fails the target.
 GATESIM := $(BUILD)/gatesim
 GATESIM_BANK_ODB ?= $(BUILD)/flow/jre_bank/results/asap7/jre_bank/eco/6_final.odb
-GATESIM_TOP_ODB ?= $(BUILD)/flow/jre_top/results/asap7/jre_top/final/6_final.odb
+GATESIM_TOP_ODB ?= $(BUILD)/flow/jre_top/results/asap7/jre_top/eco/6_final.odb
 GATESIM_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATESIM_WRITE = openroad -no_init -no_splash -threads 4 -exit
 

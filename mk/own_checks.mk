@@ -17,11 +17,11 @@ own_need = test -e $(1) || { echo "missing $(1)"; exit 1; }
 
 .PHONY: own-checks-bad check-slvt check-slvt-bad check-passthrough check-passthrough-bad check-clock-tree \
   check-clock-tree-bad check-ir-sum check-ir-sum-bad check-flat-timing check-flat-timing-bad \
-  check-bank-utilization check-bank-utilization-bad
+  check-bank-utilization check-bank-utilization-bad eco-timing-bad
 
 own-checks-bad: ## the bad case of every project check of the layout, each expected to fail
 	@failed=; for check in check-slvt-bad check-passthrough-bad check-clock-tree-bad check-ir-sum-bad \
-	                       check-flat-timing-bad check-bank-utilization-bad; do \
+	                       check-flat-timing-bad check-bank-utilization-bad eco-timing-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bad cases that did not fail as expected:$$failed"; exit 1; fi
@@ -236,3 +236,22 @@ check-bank-utilization-bad: ## check-bank-utilization, expected to fail on a cop
 	awk -v clean="$$clean" -v spoiled="$$spoiled" 'BEGIN { exit !(clean != "" && spoiled >= clean + 7.5) }' \
 	  || { echo "the added cells did not raise the figure by 7.5 points"; exit 1; }
 	@echo "check_utilization failed on the spoiled bank as expected"
+
+# TIMING ECO, BAD CASE
+# The top's timing ECO (flow/common/eco_timing.tcl) keeps only swaps that
+# leave a cell's outline and pins as they were. On the signed-off bank, with
+# a 150 ps setup margin and a sequence that sizes cells up, it must stop on
+# that check and write nothing.
+OWN_ECO_BAD = $(OWN_WORK)/bad/eco_timing
+eco-timing-bad: ## the timing ECO, expected to stop on a repair that changes a cell's outline
+	@$(call own_need,$(BANK_ECO_RESULTS)/6_final.odb)
+	mkdir -p $(OWN_ECO_BAD)
+	rm -f $(OWN_ECO_BAD)/eco.odb
+	-JRE_ECO_IN=$(abspath $(BANK_ECO_RESULTS))/6_final.odb JRE_ECO_SDC=$(abspath $(BANK_ECO_RESULTS))/6_1_fill.sdc \
+	  JRE_ECO_OUT=$(abspath $(OWN_ECO_BAD))/eco.odb JRE_ECO_SETUP_MARGIN=150 JRE_ECO_SEQUENCE=sizeup \
+	  $(BANK_ORFS) FLOW_VARIANT=eco_bad run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  > $(OWN_ECO_BAD)/eco.log 2>&1
+	@grep -q 'jre eco: .* differ in outline or pins' $(OWN_ECO_BAD)/eco.log && test ! -e $(OWN_ECO_BAD)/eco.odb \
+	  || { echo "the ECO did not stop on a resized cell"; tail -5 $(OWN_ECO_BAD)/eco.log; exit 1; }
+	@grep -m1 'jre eco: .* differ in outline or pins' $(OWN_ECO_BAD)/eco.log
+	@echo "the timing ECO stopped on a resized cell as expected"

@@ -20,7 +20,7 @@ picture-bank-routed: ## draw doc/images/bank_routed.png from the routed jre_bank
 	  -rd lefs=$(PICTURE_LEFS) -rd layers=OUTLINE,M2,M3,M4,M5,M6 -rd out=doc/images/bank_routed.png \
 	  -rd width=1000 -rd height=420
 
-TOP_PICTURE_RESULTS = $(BUILD)/flow/jre_top/results/asap7/jre_top/final
+TOP_PICTURE_RESULTS = $(BUILD)/flow/jre_top/results/asap7/jre_top/eco
 picture-top: ## draw doc/images/top_routed.png from the routed jre_top
 	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP_PICTURE_RESULTS)/6_final.def \
 	  -rd lefs=$(PICTURE_LEFS),$(BUILD)/flow/jre_bank_views/jre_bank.lef -rd layers=OUTLINE,M4,M6,M7 \

@@ -12,9 +12,9 @@ OWN_CHECKS ?= scan-sim-bank scan-sim-top four-state check-slvt check-passthrough
 
 .PHONY: signoff signoff-bank signoff-top signoff-layout own-checks
 
-signoff-layout: ## both levels to GDS: the bank, its views, then the top on them
+signoff-layout: ## both levels to GDS: the bank and its ECO, its views, then the top on them and its ECO
 	$(MAKE) --no-print-directory bank-gds bank-eco
-	$(MAKE) --no-print-directory TOP_BANK=routed top-gds
+	$(MAKE) --no-print-directory TOP_BANK=routed top-eco
 
 signoff-bank: ## the signoff command, whole, on the routed jre_bank
 	$(SIGNOFF_FULL) signoff/jre_bank.toml --out $(SIGNOFF_OUT)/jre_bank

@@ -3,8 +3,8 @@ name = "jre_top"
 
 [files]
 synth = "build/synth/jre_top/netlist.v"
-odb = "build/flow/jre_top/results/asap7/jre_top/final/6_final.odb"
-gds = "build/flow/jre_top/results/asap7/jre_top/final/6_final.gds"
+odb = "build/flow/jre_top/results/asap7/jre_top/eco/6_final.odb"
+gds = "build/flow/jre_top/results/asap7/jre_top/eco/6_final.gds"
 
 # The hardened bank, from its routed database (make signoff-layout). Each
 # Liberty view was written in a session with its corner alone, from the

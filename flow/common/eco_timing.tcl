@@ -1,0 +1,120 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# A scripted stage after the final report of a level: the setup misses that
+# the routed layout shows are mended by threshold-voltage swaps alone.
+# ASAP7's R, L and SL variants of a cell have the same outline and the same
+# pin shapes, so a swap moves nothing and leaves every wire valid, and the
+# database needs no placement and no routing afterwards.
+#   1. The routed database and its SDC are read with both corners, and the
+#      parasitics are extracted from the detailed routes.
+#   2. The resizer repairs setup with the margin given (in the Liberty's
+#      unit of time, ps for ASAP7) by VT swaps only.
+#   3. Every changed cell is compared with its old master: same size, same
+#      pins, same pin shapes, or the stage fails.
+#   4. The parasitics are extracted again, and the database is written with
+#      the slacks before and after in the log ("jre eco:" lines).
+# Two ways were tried first and given up (runs record of the top's route):
+# sizing and buffering need global routes, which a routed database does not
+# hold (RSZ-0074), and the detailed router, run again on the nets of sized
+# cells with guides from an incremental global route, found pins without
+# guides and crashed.
+# It is run through ORFS's "run" target, so the caller checks that
+# JRE_ECO_OUT was written and the log ends with "jre eco: written".
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc jre_eco_env { name } {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    error "jre eco: $name is not set"
+  }
+  return $::env($name)
+}
+
+set eco_in [jre_eco_env JRE_ECO_IN]
+set eco_sdc [jre_eco_env JRE_ECO_SDC]
+set eco_out [jre_eco_env JRE_ECO_OUT]
+set setup_margin [jre_eco_env JRE_ECO_SETUP_MARGIN]
+file delete -force $eco_out
+
+if { [file dirname [file normalize $eco_in]] ne [file dirname [file normalize $eco_sdc]] } {
+  error "jre eco: the database and its SDC must lie in one folder"
+}
+set eco_results $::env(RESULTS_DIR)
+set ::env(RESULTS_DIR) [file dirname [file normalize $eco_in]]
+load_design [file tail $eco_in] [file tail $eco_sdc]
+set ::env(RESULTS_DIR) $eco_results
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc jre_eco_slacks { when } {
+  puts "jre eco: slacks $when"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+# Parasitics of the detailed routes, written and read back as in the flow's
+# final report, so that every corner gets them.
+proc jre_eco_extract { } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) 6_0_eco.spef]
+  write_spef $spef
+  read_spef $spef
+}
+
+# A cell's outline and pin shapes, relative to its origin
+proc jre_eco_shape { master } {
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shape [$mterm getName] [lsort $boxes]
+  }
+  return $shape
+}
+
+jre_eco_extract
+jre_eco_slacks "before"
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+# A cell swap marks its nets for the global router, which must have been
+# started for that (a segmentation fault in addDirtyNet otherwise); its
+# incremental pass is never ended, as no net needs a new route.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+# JRE_ECO_SEQUENCE is for the stage's bad case only (make eco-timing-bad),
+# which gives a sequence that resizes and must be stopped by the check below.
+set sequence vt_swap
+if { [info exists ::env(JRE_ECO_SEQUENCE)] && $::env(JRE_ECO_SEQUENCE) ne "" } {
+  set sequence $::env(JRE_ECO_SEQUENCE)
+}
+repair_timing -setup -setup_margin $setup_margin -sequence $sequence -skip_last_gasp -verbose
+
+set changed 0
+set insts [$block getInsts]
+if { [llength $insts] != [dict size $masters] } {
+  error "jre eco: [dict size $masters] cells before the repair, [llength $insts] after"
+}
+foreach inst $insts {
+  set old [dict get $masters [$inst getName]]
+  set new [$inst getMaster]
+  if { $old eq $new } {
+    continue
+  }
+  if { [jre_eco_shape $old] ne [jre_eco_shape $new] } {
+    error "jre eco: [$inst getName] went from [$old getName] to [$new getName], which differ in outline or pins"
+  }
+  incr changed
+}
+puts "jre eco: $changed cells swapped to another threshold voltage, each with the same outline and pins"
+
+jre_eco_extract
+jre_eco_slacks "after"
+write_db $eco_out
+puts "jre eco: written [file tail $eco_out]"
