@@ -132,3 +132,25 @@ scheme = "synchroniser"
 from = ["rst_ctl_n"]
 to = ["u_csr.u_ctl_reset_on_core.stage_first"]
 reason = "control reset seen on clk_core, which gates the control commands"
+
+# STRUCTURE
+# The lock-up latches sit where a top scan chain changes clock (the
+# specification, section Scan and modes).
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lock-up latches between scan chain segments of different clocks"
+
+# Table writes are 16-byte lines, one beat each, and the AXI4-Lite slave
+# answers only OKAY or SLVERR (the interface, AXI4 write master and AXI4-Lite
+# slave).
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_wlast", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "line-aligned write addresses (TABLE_BASE + 16 x line), single-beat bursts (WLAST always 1), and responses OKAY (00) or SLVERR (10) only"
+
+# The registers are 32-bit words on word addresses.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the register map has only word-aligned 32-bit registers, so the two low address bits select nothing"
