@@ -148,7 +148,9 @@ top-gds: top-route ## jre_top fill, final report and GDS with the banks merged (
 # A scripted stage on the routed top (TOP_BANK=routed): the resizer mends
 # the setup misses of the routed layout by threshold-voltage swaps alone,
 # which keep every cell's outline and pins, so nothing is placed or routed
-# again (flow/common/eco_timing.tcl). The result is the fill database of the
+# again (flow/common/eco_timing.tcl, which finds the swaps, and
+# eco_apply.tcl, which puts them on the database as read). The result is the
+# fill database of the
 # results variant eco, from which ORFS writes the final report and the GDS
 # with the banks merged.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jre_top/eco
@@ -156,7 +158,7 @@ TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/jre_top/eco
 
 .PHONY: top-eco
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_WORK)/results/asap7/jre_top/final/6_final.odb flow/common/eco_timing.tcl
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_WORK)/results/asap7/jre_top/final/6_final.odb flow/common/eco_timing.tcl flow/common/eco_apply.tcl
 	@test "$(TOP_BANK)" = routed || { echo "top-eco needs TOP_BANK=routed"; exit 1; }
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	rm -f $(TOP_ECO_RESULTS)/6_*
@@ -165,8 +167,12 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_WORK)/results/asap7/jre_top/final/6_final.
 	JRE_ECO_OUT=$(abspath $(TOP_ECO_RESULTS))/6_1_fill.odb JRE_ECO_SETUP_MARGIN=5 \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
 	@grep '^jre eco' $(TOP_ECO_LOGS)/6_0_eco.log
-	@test -f $(TOP_ECO_RESULTS)/6_1_fill.odb && grep -q '^jre eco: written' $(TOP_ECO_LOGS)/6_0_eco.log \
-	  || { echo "the top's ECO stopped before writing its database"; tail -5 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1; }
+	@test -f $(TOP_ECO_RESULTS)/6_1_fill.odb.swaps && grep -q '^jre eco: written' $(TOP_ECO_LOGS)/6_0_eco.log \
+	  || { echo "the top's ECO stopped before writing its swaps"; tail -5 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1; }
+	JRE_ECO_IN=$(abspath $(TOP_RESULTS))/6_final.odb JRE_ECO_OUT=$(abspath $(TOP_ECO_RESULTS))/6_1_fill.odb \
+	  $(TOP_OPENROAD) flow/common/eco_apply.tcl > $(TOP_ECO_LOGS)/6_0_eco_apply.log 2>&1 \
+	  || { tail -5 $(TOP_ECO_LOGS)/6_0_eco_apply.log; exit 1; }
+	@grep '^jre eco' $(TOP_ECO_LOGS)/6_0_eco_apply.log
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	test -f $@ && test -f $(TOP_ECO_RESULTS)/6_final.gds
 

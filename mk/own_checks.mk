@@ -246,12 +246,12 @@ OWN_ECO_BAD = $(OWN_WORK)/bad/eco_timing
 eco-timing-bad: ## the timing ECO, expected to stop on a repair that changes a cell's outline
 	@$(call own_need,$(BANK_ECO_RESULTS)/6_final.odb)
 	mkdir -p $(OWN_ECO_BAD)
-	rm -f $(OWN_ECO_BAD)/eco.odb
+	rm -f $(OWN_ECO_BAD)/eco.odb.swaps
 	-JRE_ECO_IN=$(abspath $(BANK_ECO_RESULTS))/6_final.odb JRE_ECO_SDC=$(abspath $(BANK_ECO_RESULTS))/6_1_fill.sdc \
 	  JRE_ECO_OUT=$(abspath $(OWN_ECO_BAD))/eco.odb JRE_ECO_SETUP_MARGIN=150 JRE_ECO_SEQUENCE=sizeup \
 	  $(BANK_ORFS) FLOW_VARIANT=eco_bad run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  > $(OWN_ECO_BAD)/eco.log 2>&1
-	@grep -q 'jre eco: .* differ in outline or pins' $(OWN_ECO_BAD)/eco.log && test ! -e $(OWN_ECO_BAD)/eco.odb \
+	@grep -q 'jre eco: .* differ in outline or pins' $(OWN_ECO_BAD)/eco.log && test ! -e $(OWN_ECO_BAD)/eco.odb.swaps \
 	  || { echo "the ECO did not stop on a resized cell"; tail -5 $(OWN_ECO_BAD)/eco.log; exit 1; }
 	@grep -m1 'jre eco: .* differ in outline or pins' $(OWN_ECO_BAD)/eco.log
 	@echo "the timing ECO stopped on a resized cell as expected"

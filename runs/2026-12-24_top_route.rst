@@ -158,8 +158,11 @@ pass        violations  elapsed
 ==========  ==========  ============
 
 When this record was written the router was in its eleventh pass, with at
-most 30 allowed (``DETAILED_ROUTE_END_ITERATION``); fill, the final report
-and the GDS with the banks merged follow in the same ``make top-gds``.
+most 30 allowed (``DETAILED_ROUTE_END_ITERATION``). That run was cut off
+by the end of its session and was made again from the same global route;
+it ended with 44 violations after 30 passes, and fill, the final report,
+the GDS, the timing ECO and the whole sign-off run followed (runs record of
+the top's sign-off).
 
 What is open
 ------------

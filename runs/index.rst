@@ -26,4 +26,5 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-24  jre_bank (ada1422)      signed off       +110.7      0           +12.2     0         0      SIGNOFF PASS                bank to GDS, sign-off run
 2026-12-24  jre_top (c485bb2)      global route     -228.5 cts              +18.8     9,109             clk_core skew 325 ps        top clock tree and global route
 2026-12-24  jre_top (bee25ca)      global route     -16.4 cts   -41         +19.7     67                10,554 hold buffers         top route
+2026-12-24  jre_top (7adb84e)      sign-off run     +22.1       0           -37.0     67        44     33,856 cells, failed        top sign-off run
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================

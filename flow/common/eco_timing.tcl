@@ -10,15 +10,19 @@
 #      unit of time, ps for ASAP7) by VT swaps only.
 #   3. Every changed cell is compared with its old master: same size, same
 #      pins, same pin shapes, or the stage fails.
-#   4. The parasitics are extracted again, and the database is written with
-#      the slacks before and after in the log ("jre eco:" lines).
+#   4. The parasitics are extracted again, the slacks before and after are
+#      in the log ("jre eco:" lines), and the swaps are written to
+#      JRE_ECO_OUT.swaps, which eco_apply.tcl puts on the database as it was
+#      read: extraction drops the router's patches, so the database of this
+#      session is not written (the first top ECO wrote it, and lost 26,486
+#      minimum-area patches; runs record of the top's sign-off).
 # Two ways were tried first and given up (runs record of the top's route):
 # sizing and buffering need global routes, which a routed database does not
 # hold (RSZ-0074), and the detailed router, run again on the nets of sized
 # cells with guides from an incremental global route, found pins without
 # guides and crashed.
-# It is run through ORFS's "run" target, so the caller checks that
-# JRE_ECO_OUT was written and the log ends with "jre eco: written".
+# It is run through ORFS's "run" target, so the caller checks that the swap
+# file was written and the log has "jre eco: written".
 source $::env(SCRIPTS_DIR)/load.tcl
 
 proc jre_eco_env { name } {
@@ -32,7 +36,7 @@ set eco_in [jre_eco_env JRE_ECO_IN]
 set eco_sdc [jre_eco_env JRE_ECO_SDC]
 set eco_out [jre_eco_env JRE_ECO_OUT]
 set setup_margin [jre_eco_env JRE_ECO_SETUP_MARGIN]
-file delete -force $eco_out
+file delete -force $eco_out $eco_out.swaps
 
 if { [file dirname [file normalize $eco_in]] ne [file dirname [file normalize $eco_sdc]] } {
   error "jre eco: the database and its SDC must lie in one folder"
@@ -97,6 +101,7 @@ if { [info exists ::env(JRE_ECO_SEQUENCE)] && $::env(JRE_ECO_SEQUENCE) ne "" } {
 repair_timing -setup -setup_margin $setup_margin -sequence $sequence -skip_last_gasp -verbose
 
 set changed 0
+set swaps {}
 set insts [$block getInsts]
 if { [llength $insts] != [dict size $masters] } {
   error "jre eco: [dict size $masters] cells before the repair, [llength $insts] after"
@@ -111,10 +116,22 @@ foreach inst $insts {
     error "jre eco: [$inst getName] went from [$old getName] to [$new getName], which differ in outline or pins"
   }
   incr changed
+  lappend swaps [list [$inst getName] [$new getName]]
 }
 puts "jre eco: $changed cells swapped to another threshold voltage, each with the same outline and pins"
 
 jre_eco_extract
 jre_eco_slacks "after"
-write_db $eco_out
-puts "jre eco: written [file tail $eco_out]"
+
+# Extraction drops the detailed router's patches (the wires that mend
+# minimum area), so this session's database is not written. The swaps go
+# onto the database as it was read, in a session of its own
+# (eco_apply.tcl).
+set swap_file "$eco_out.swaps"
+set channel [open $swap_file w]
+puts $channel "# instance and new master, one swap a line, written by eco_timing.tcl"
+foreach swap $swaps {
+  puts $channel $swap
+}
+close $channel
+puts "jre eco: written [file tail $swap_file]"

@@ -24,12 +24,18 @@ This is the first full pass. `jre_bank` is routed, through a scripted ECO,
 to GDS and **signed off** (`SIGNOFF PASS jre_bank`: the bank flow of commit 9590834, the ECO of
 commit ada1422, and a whole `signoff run` at ada1422 whose figures are in
 runs/signoff.csv; runs/2026-12-24_bank_route.rst).
-`jre_top` is placed, has its clock trees and is globally routed on the
-routed bank's views (flow of commit bee25ca), with its bank scan nets
-over the banks on M7 as the floorplan intends; its detailed routing had
-not finished when this was written (runs/2026-12-24_top_route.rst). So the
-top has no GDS and no whole `signoff run` yet, and the design as a whole
-is **not signed off**.
+`jre_top` is routed on the routed bank's views, with 44 router violations
+left at the pass-through fence's west edge, has its GDS with the eight banks
+merged, and went through the timing ECO stage (flow of commit 03dca4b, ECO
+at commit 7adb84e). Its first whole `signoff run` (commit 7adb84e) did not
+end in the session: its DRC had run 58 of 312 windows when the session had
+to stop, so drc, mutants, levels, goals and record have no result from it
+and it wrote no report. Of the checks that ended, these fail: hold at the
+clk_ctl to clk_core crossing, slew on the scan enables, port skew, the scan
+chains' unbounded clock crossings, routing (the router's 44, and the
+minimum-area patches that the ECO stage lost), LVS shorts and the static
+drop; each is in signoff/pending (runs/2026-12-24_top_signoff.rst). So the
+design as a whole is **not signed off**.
 
 Each figure names the run that gave it. The testbench figures are from the
 bank's sign-off run, which runs the bench on the RTL and on the bank's
@@ -49,13 +55,15 @@ netlist inside the top's RTL.
 | routed bank utilization | 52 % | 56.2 % (miss, 7,898 hold buffers) | `make check-bank-utilization` on the signed-off ECO database |
 | bank clock insertion, SRAM clock against its flops | the project's clock tree check | 296 ps insertion (limit 250), SRAMs up to 55 ps after the flops (limit 50) | `make check-clock-tree` on the routed bank before the ECO |
 | top placement, slow corner, ideal clocks | within about 5 % of the period | +57.1 ps, TNS 0, 22,253 top cells | runs/2026-12-24_top_place_third.rst |
-| top clock tree | balanced | clk_core flops 165 to 534 ps (trunk), setup -16.4 ps, hold +19.7 ps after 10,554 hold buffers (flow, slow corner) | runs/2026-12-24_top_route.rst |
-| top global route | no overflow | 67 overflowed gcells where the spine crosses the pass-through fence, the 128 bank scan nets left to the detailed router | runs/2026-12-24_top_route.rst |
+| top clock tree | the project's clock tree check | clk_core insertion 794.0 ps (limit 500), skew 475.1 ps (limit 125), clk_ctl registers 351.6 ps before clk_core's (miss) | `make check-clock-tree` on the routed top, runs/2026-12-24_top_signoff.rst |
+| top global route | no overflow | 67 overflowed gcells where the spine crosses the pass-through fence (miss), the 128 bank scan nets left to the detailed router | runs/2026-12-24_top_route.rst |
+| top detailed route | no violation | 44 after 30 passes, all at the fence's west edge beside u_bank1 and u_bank5 (miss) | runs/2026-12-24_top_signoff.rst |
+| top setup and hold, both modes, slow, typical and fast | met | setup +22.1 ps; hold -37.0 ps on 174 endpoints at the fast corner (miss) | top sign-off run at 7adb84e |
 | withdrawn fakeram_256x128 | none at any level | none | make ci |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | runs/2026-12-24_bench_test_mode.rst |
 | coverage | 90 % of lines and branches | 99.78 % of lines, 99.53 % of branches | runs/2026-12-24_bench_test_mode.rst, and in CI |
-| SLVT share | at most 28 % | bank 3.4 % (routed, before the ECO), top 2.7 % (placed) | `make check-slvt` on those databases |
-| top static IR drop, summed drop | 1.5 %, 2.5 % summed | not run (no routed top) | |
+| SLVT share | at most 28 % | bank 3.4 % (routed ECO database), top 2.2 % (routed ECO database) | `make check-slvt` |
+| top static IR drop, summed drop | 1.5 %, 2.5 % summed | top 4.99 % VDD, 2.18 % VSS (miss); summed IR_SUM | top sign-off run; `make check-ir-sum` |
 
 Timing through an SRAM, and the SRAMs' power and drop, rest on the
 fakeram_256x64's typical-only Liberty (derated by 10 % in timing) and the
@@ -66,9 +74,15 @@ database of the signed-off run):
 
 ![jre_bank routed](doc/images/bank_routed.png)
 
-The worst setup and hold paths of each mode and corner of the bank's
-sign-off run are in runs/excerpts/jre_bank_timing.txt
-(`scripts/timing_excerpts.py`).
+The routed top (`make picture-top`, from the ECO database of the top's
+sign-off run): the eight banks, the spine between them, the bank scan nets
+straight over the banks on M7, and the pass-through fence in the middle.
+
+![jre_top routed](doc/images/top_routed.png)
+
+The worst setup and hold paths of each mode and corner of the sign-off
+runs are in runs/excerpts/jre_bank_timing.txt and
+runs/excerpts/jre_top_timing.txt (`scripts/timing_excerpts.py`).
 
 ## Memory rebanking
 
@@ -166,10 +180,19 @@ Closed:
   their bounds; mutants 27 of 30 and coverage 99.78 % / 99.53 %, in CI.
 - `jre_bank` routed to GDS with no routing violation and signed off
   (`SIGNOFF PASS`), with the port-buffer ECO as a scripted stage.
-- The top's global routing: the bank scan nets now run straight over
-  their banks on M7 (runs/2026-12-24_top_route.rst), and the crossings of
-  the top pass `signoff run --only crossings` with their entries (on the
-  placed top of the first pass).
+- The top's routing to GDS: the bank scan nets run straight over their
+  banks on M7 (runs/2026-12-24_top_route.rst), the top is detail-routed and
+  its GDS has the banks merged, and a whole `signoff run` was started on
+  it; of its checks that ended, every miss is in signoff/pending
+  (runs/2026-12-24_top_signoff.rst). Bench, coverage, gate-level
+  simulation, equivalence, RTL match, crossings, SDC and exceptions pass
+  at the top.
+- The timing ECO stage of the top (`flow/common/eco_timing.tcl`,
+  `make top-eco`): threshold-voltage swaps only, each checked to keep the
+  cell's outline and pins, with a bad case (`make eco-timing-bad`).
+- The top's own checks on the routed top: scan shift simulation through
+  all 68 chains, four-state simulation, the pass-through's two stages and
+  SLVT pass; the clock tree check fails (signoff/pending).
 - The project's own checks are written, each with a spoiled input on which
   it fails: scan shift simulation, four-state simulation, SLVT, the
   pass-through stages, clock tree, utilization, summed IR drop, flat
@@ -178,29 +201,37 @@ Closed:
 
 Open:
 
-- The top's detailed routing: the top of this pass, on the routed bank's
-  views, is globally routed with 67 overflowed gcells where the spine
-  crosses the pass-through fence, and its detailed routing was started
-  with the bank scan nets on straight M7 guides; when this was written it
-  was converging (12,938 violations after its first pass, 113 after its
-  tenth, of at most 30). So the top has
-  no routed database, no GDS and no whole `signoff run` yet (no pending rows
-  of its own), and no top or summed IR drop; flat timing, the top's scan
-  shift simulation and four-state simulation have run only on the placed
-  top of the first pass. The bump feed points (`make top-power-sources`)
-  and the top's crossing entries are in its sign-off configuration.
-- The top's repair after global routing is skipped (runs/2026-12-24_top_route.rst):
-  its routed timing is read by the sign-off run and closed by an ECO stage,
-  as at the bank. The flow's figure before routing is -16.4 ps at the slow
-  corner.
+- The top's routing: 44 router violations remain after 30 passes, all at
+  the pass-through fence's west edge beside the corners of u_bank1 and
+  u_bank5, where global routing had left its 67 overflowed gcells. They
+  are six shorts in the top's LVS trace. The floorplan needs more room at
+  that edge (runs/2026-12-24_top_signoff.rst).
+- The top's hold: -37.0 ps on 174 endpoints at the fast corner, at u_csr's
+  clk_ctl to clk_core crossing, whose clk_ctl registers are clocked about
+  350 ps before the clk_core ones; and the clk_core tree's insertion
+  (794 ps) and skew (475 ps) with the banks late. The ECO stage has no
+  means for hold: buffers need placement and routing, which the resizer
+  and the detailed router could not do on a routed database (tried on
+  the bank, runs/2026-12-24_top_signoff.rst), and a hold pass by threshold swaps was not finished.
+- The top's slew on its scan enables (10.36 ns at u_axi_master's clock
+  gates), its four scan_out ports without a buffer, the scan chains' clock
+  crossings without a bound in the SDC, 34 clk_core port registers off
+  their mean, and the static drop of 4.99 % on VDD and 2.18 % on VSS.
+- The top's whole `signoff run` is still to be made to its end (its DRC
+  needs about 90 minutes of windows), and with it the summed IR drop
+  (`make check-ir-sum` reads its report). The ECO stage's fix for the lost
+  patches was checked on the bank, and on the top only as far as
+  runs/2026-12-24_top_signoff.rst says.
+- Flat timing across both levels fails: func setup -109.4 ps (slow) at
+  m_axi_wready into u_axi_master, hold about -60 ps at the m_axi_wdata
+  outputs, and its slow shift run ended without a hold result.
+- Four short M2 pieces are lost when the flow writes the top's GDS
+  (KLayout's DEF reader joins short-edged paths), which the LVS trace
+  reports as missing wires.
 - The bank's routed utilization is 56.2 % against 52 % (DR-16), and its
   clock insertion and SRAM clock lateness miss the project's clock tree
   check (signoff/pending). Both follow from about 7,900 hold buffers, most
   at the SRAM inputs and at the inputs of late flops.
-- The top's clock tree: clk_core spreads from 165 to 534 ps at the flops,
-  the eviction merge's gated trees being latest, and the hold repair adds
-  10,554 buffers; its worst endpoints were at the clk_ctl to clk_core
-  crossing and at scan inputs.
 - Mutant survivors 14, 18, 20 and 95 (runs/2026-12-24_bench_test_mode.rst):
   each is out of reach of the ports, for the reason given there; no test
   kills them.
