@@ -127,17 +127,21 @@ ended:
     PASS  gatesim      22 of 22 items passed, 922 s
     FAIL  routing      4 of 28 items passed, 1246 s
     PASS  rtl          7 of 7 items passed, 1762 s
+    PASS  mutants      2 of 2 items passed, 1887 s
+    FAIL  drc          2 of 9 items passed, 3627 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL jre_top (not signed off): 20 passed; failed: structure, routing, ir, drc, lvs, slack, clocks, electrical, constrained; not applicable: frozen, antenna, rebuilt, faults, record
 
-The run did not end in this session. Its DRC check cuts the top's GDS into
-312 windows and had run 58 of them after about 25 minutes, at about 3.5
-windows a minute, when the session had to stop, so ``drc``, ``mutants``,
-``rtl``, ``levels``, ``goals`` and ``record`` have no result from this run,
-the run wrote no ``report.json`` and no row of runs/signoff.csv, and it
-was stopped. The top's ``mutants`` check passed at 27 of 30 and 19 of 20
-in a run with ``--only lock,design,bench,coverage,mutants,size`` before
-the layout was finished (survivors 14, 18, 20 and 95, runs record of the
-bench's test-mode run). So the whole run at the top is still to be made,
-with patience for the DRC windows.
+The run took 61 minutes on eight cores, 60 of them in DRC (the deck on 312
+of the die's 1,558 windows). Its figures are in runs/signoff.csv (17 rows
+for ``jre_top``): setup +22.1 ps, hold -37.0 ps, power 254.89 mW, 28,062
+timed endpoints, wire 492,646 um. ``mutants`` passed (27 of 30, 19 of 20,
+the survivors 14, 18, 20 and 95 of the runs record of the bench's test-mode
+run), and ``levels`` passed: the bank's whole run stands for this GDS and
+RTL.
 
 The misses, with their causes:
 
@@ -172,11 +176,14 @@ The misses, with their causes:
   clk_ctl into ``u_csr.s_axil_rdata[6]``'s; the SDC bounds the functional
   crossings but not the scan chain's, which run through lock-up latches.
 - ``lvs``: six shorts, which are the router's violations at the fence
-  edge above; and four M2 wires of the database that the GDS lacks, at
+  edge above; and four M2 wires of the database that the GDS lacked, at
   (56.994, 82.503), (152.754, 86.517), (132.816, 96.003) and (372.216,
-  101.637) um. KLayout's DEF reader, when the flow writes the GDS, warns
-  at the same places that it joins paths with short-edged segments, so the
-  short wire pieces are lost in that translation.
+  101.637) um, where KLayout's DEF reader had warned that it joins paths
+  with short-edged segments. With the ECO stage's fix below, the GDS
+  written again from the database with its patches, ``signoff run --only
+  routing,lvs`` (own ``--out``) found those four no longer: 6 of 7 items
+  passed, the shorts alone left. So the missing pieces came with the lost
+  patches, not with the GDS writer as first thought.
 - ``routing``: 26,486 ``Min Area`` items on M2 and 2,542 ``Corner
   Spacing`` items on M2 to M6 beside the router's own 44. The check notes
   that no wire of the database has a patch, and that extraction drops
@@ -186,8 +193,20 @@ The misses, with their causes:
   writes only the list of its swaps, and a second session
   (``flow/common/eco_apply.tcl``) puts them on the routed database as it
   was read (an empty list for this top). On the bank's database, 204 swaps
-  from a probe with a 150 ps margin went on that way. Whether the corner
-  spacing items go with the patches was not yet seen.
+  from a probe with a 150 ps margin went on that way. With the top's ECO
+  database made again so (``make top-eco``), ``signoff run --only
+  routing,lvs`` (own ``--out``) found neither the minimum-area nor the
+  corner-spacing items: what is left is the router's own violations at
+  the fence edge (14 of 18 items fail, all at x = 400.4 to 402.4 um).
+- ``drc``: on the GDS of the first ECO database, the one without the
+  router's patches: 26,581 ``V1.M2.EN.2`` (V1 enclosure by M2), 1,361
+  ``M3.S.6`` and 190 ``M2.S.6`` (corner-to-corner spacing), 8 ``V1.S.3``,
+  1 ``M2.S.2`` and 2 ``M4.S.2`` at (611.6, 94.6) um on the clock net
+  ``clknet_4_12_0_u_evict_merge2.out_clk``, where the router's own check
+  has an end-of-line miss too; and the four wires missing from the GDS.
+  The enclosure and corner items are where the lost patches were; DRC was
+  not run again on the GDS of the mended ECO database, which needs
+  another hour.
 - ``ir``: static drop 4.99 % on VDD (34.9 mV at a clk_ctl buffer at 65.5,
   103.4 um) and 2.18 % on VSS, against 1.5 %, with the supply fed at the
   517 bump points of ``power.sources``. The worst VDD point is in the
@@ -220,8 +239,9 @@ check                      result
                            the slow shift run's log ends after its setup
                            line, with no hold result and no verdict line,
                            so that part failed to run
-``check-ir-sum``           not run: it reads the top's report.json, which
-                           the unfinished whole run did not write
+``check-ir-sum``           fail: VDD 0.725 % in the bank + 4.99 % at the top
+                           = 5.71 %, VSS 0.67 % + 2.18 % = 2.85 % (at most
+                           2.5 %)
 =========================  =====================================================
 
 What is open
@@ -240,4 +260,3 @@ What is open
 - The slew on ``scan_en``'s pins, the top's scan_out port buffers, and bounds on
   the scan chain's clock crossings in the SDC.
 - The top's static drop, 4.99 % on VDD and 2.18 % on VSS against 1.5 %.
-- The GDS writer's loss of short M2 pieces.

@@ -16,3 +16,20 @@ jre_bank,setup_slack_ns,0.110654
 jre_bank,synth_cells,12924
 jre_bank,timed_endpoints,15597
 jre_bank,wire_length_um,136879
+jre_top,bench_commit_latency_cycles,7
+jre_top,bench_cycles,65667
+jre_top,bench_random_records_per_kcycle,794
+jre_top,bench_seq_records_per_kcycle,1980
+jre_top,cell_area_um2,4899.73
+jre_top,core_area_um2,146366
+jre_top,die_area_um2,147247
+jre_top,excepted_endpoints,3154
+jre_top,exceptions,17
+jre_top,hold_slack_ns,-0.037009
+jre_top,max_delays_ns,14.75
+jre_top,period_ns,1.25
+jre_top,power_mw,254.895
+jre_top,setup_slack_ns,0.02208
+jre_top,synth_cells,20249
+jre_top,timed_endpoints,28062
+jre_top,wire_length_um,492646

@@ -26,16 +26,16 @@ commit ada1422, and a whole `signoff run` at ada1422 whose figures are in
 runs/signoff.csv; runs/2026-12-24_bank_route.rst).
 `jre_top` is routed on the routed bank's views, with 44 router violations
 left at the pass-through fence's west edge, has its GDS with the eight banks
-merged, and went through the timing ECO stage (flow of commit 03dca4b, ECO
-at commit 7adb84e). Its first whole `signoff run` (commit 7adb84e) did not
-end in the session: its DRC had run 58 of 312 windows when the session had
-to stop, so drc, mutants, levels, goals and record have no result from it
-and it wrote no report. Of the checks that ended, these fail: hold at the
-clk_ctl to clk_core crossing, slew on the scan enables, port skew, the scan
-chains' unbounded clock crossings, routing (the router's 44, and the
-minimum-area patches that the ECO stage lost), LVS shorts and the static
-drop; each is in signoff/pending (runs/2026-12-24_top_signoff.rst). So the
-design as a whole is **not signed off**.
+merged, went through the timing ECO stage, and has had its first whole
+`signoff run` (flow of commit 03dca4b, ECO and sign-off run at commit
+7adb84e; runs/2026-12-24_top_signoff.rst): `SIGNOFF FAIL jre_top`, 20
+checks passed, failed structure, routing, ir, drc, lvs, slack, clocks,
+electrical and constrained. Each miss is in signoff/pending with its cause.
+That run's routing and DRC misses were mostly the router's patches, lost by
+the ECO stage; the stage was mended after the run (commit 7b040cf), and `signoff run --only
+routing,lvs` on the mended database leaves only the router's own violations
+at the fence. Structure passes with its `[[allow]]` entries (added after the
+run, `--only structure`). So the design as a whole is **not signed off**.
 
 Each figure names the run that gave it. The testbench figures are from the
 bank's sign-off run, which runs the bench on the RTL and on the bank's
@@ -63,7 +63,8 @@ netlist inside the top's RTL.
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | runs/2026-12-24_bench_test_mode.rst |
 | coverage | 90 % of lines and branches | 99.78 % of lines, 99.53 % of branches | runs/2026-12-24_bench_test_mode.rst, and in CI |
 | SLVT share | at most 28 % | bank 3.4 % (routed ECO database), top 2.2 % (routed ECO database) | `make check-slvt` |
-| top static IR drop, summed drop | 1.5 %, 2.5 % summed | top 4.99 % VDD, 2.18 % VSS (miss); summed IR_SUM | top sign-off run; `make check-ir-sum` |
+| top static IR drop, summed drop | 1.5 %, 2.5 % summed | top 4.99 % VDD, 2.18 % VSS (miss); summed 5.71 % VDD, 2.85 % VSS (miss) | top sign-off run at 7adb84e; `make check-ir-sum` |
+| top power at the workload | reported | 254.89 mW, the banks' SRAMs at the specification's 1.5 mW each (estimate) | top sign-off run at 7adb84e |
 
 Timing through an SRAM, and the SRAMs' power and drop, rest on the
 fakeram_256x64's typical-only Liberty (derated by 10 % in timing) and the
@@ -182,11 +183,10 @@ Closed:
   (`SIGNOFF PASS`), with the port-buffer ECO as a scripted stage.
 - The top's routing to GDS: the bank scan nets run straight over their
   banks on M7 (runs/2026-12-24_top_route.rst), the top is detail-routed and
-  its GDS has the banks merged, and a whole `signoff run` was started on
-  it; of its checks that ended, every miss is in signoff/pending
-  (runs/2026-12-24_top_signoff.rst). Bench, coverage, gate-level
-  simulation, equivalence, RTL match, crossings, SDC and exceptions pass
-  at the top.
+  its GDS has the banks merged, and the whole `signoff run` has been made
+  on it, with every miss in signoff/pending (runs/2026-12-24_top_signoff.rst).
+  Bench, coverage, mutants, gate-level simulation, equivalence, RTL match,
+  crossings, SDC, exceptions, power and levels pass at the top.
 - The timing ECO stage of the top (`flow/common/eco_timing.tcl`,
   `make top-eco`): threshold-voltage swaps only, each checked to keep the
   cell's outline and pins, with a bad case (`make eco-timing-bad`).
@@ -217,17 +217,14 @@ Open:
   gates), its four scan_out ports without a buffer, the scan chains' clock
   crossings without a bound in the SDC, 34 clk_core port registers off
   their mean, and the static drop of 4.99 % on VDD and 2.18 % on VSS.
-- The top's whole `signoff run` is still to be made to its end (its DRC
-  needs about 90 minutes of windows), and with it the summed IR drop
-  (`make check-ir-sum` reads its report). The ECO stage's fix for the lost
-  patches was checked on the bank, and on the top only as far as
-  runs/2026-12-24_top_signoff.rst says.
+- The top's DRC after the ECO stage's fix: the whole run's DRC, on the
+  GDS without the router's patches, found 26,581 V1 enclosure and 1,551
+  corner-spacing items where the patches were, and 11 others; it was not
+  run again on the mended GDS (an hour). The summed IR drop fails: 5.71 %
+  on VDD and 2.85 % on VSS against 2.5 % (`make check-ir-sum`).
 - Flat timing across both levels fails: func setup -109.4 ps (slow) at
   m_axi_wready into u_axi_master, hold about -60 ps at the m_axi_wdata
   outputs, and its slow shift run ended without a hold result.
-- Four short M2 pieces are lost when the flow writes the top's GDS
-  (KLayout's DEF reader joins short-edged paths), which the LVS trace
-  reports as missing wires.
 - The bank's routed utilization is 56.2 % against 52 % (DR-16), and its
   clock insertion and SRAM clock lateness miss the project's clock tree
   check (signoff/pending). Both follow from about 7,900 hold buffers, most
