@@ -135,8 +135,8 @@ ended:
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL jre_top (not signed off): 20 passed; failed: structure, routing, ir, drc, lvs, slack, clocks, electrical, constrained; not applicable: frozen, antenna, rebuilt, faults, record
 
-The run took 61 minutes on eight cores, 60 of them in DRC (the deck on 312
-of the die's 1,558 windows). Its figures are in runs/signoff.csv (17 rows
+The run took 61 minutes on eight cores; DRC ended last, at 3,627 s (the
+deck on 312 of the die's 1,558 windows). Its figures are in runs/signoff.csv (17 rows
 for ``jre_top``): setup +22.1 ps, hold -37.0 ps, power 254.89 mW, 28,062
 timed endpoints, wire 492,646 um. ``mutants`` passed (27 of 30, 19 of 20,
 the survivors 14, 18, 20 and 95 of the runs record of the bench's test-mode
@@ -157,16 +157,18 @@ The misses, with their causes:
   unbuffered net of large fanout gives. The net behind them was not read
   in this run, and why the flow's repair left it so was not found (the
   flow SDC leaves ``scan_en`` free, with a zero input delay). One output is
-  over its capacitance limit in shift (``_24330_/Y``,  138.7 fF against 92.16). The four top ``scan_out`` ports meet logic with
-  no buffer between, as the bank's did before its port-buffer ECO; the
+  over its capacitance limit in shift (``_24330_/Y``, 138.7 fF against
+  92.16). The four top ``scan_out`` ports meet logic with no buffer between, as the bank's did before its port-buffer ECO; the
   top's flow has no such stage yet.
 - ``slack``: hold at the fast corner, -37.0 ps on 174 endpoints in
   ``func`` (172 in ``shift``), -8.6 ps on 4 at the typical corner. Nearly
   all are in ``u_csr``'s clk_ctl to clk_core crossing: the clk_ctl
   registers' clocks arrive about 350 ps before the clk_core registers'
   (own clock tree check, below), the crossing's paths are single-cycle by
-  the specification, and the hold repair at the clock tree stage, made on
-  placement parasitics, left too little. Setup is met everywhere.
+  the specification, and the flow's hold after the clock tree stage was
+  +19.7 ps on its own parasitic estimate (runs record of the top's route),
+  so the routed parasitics took more than that margin. Setup is met
+  everywhere.
 - ``clocks``: 34 of 411 port registers of clk_core lie more than 62.5 ps
   from their mean (worst ``u_axi_master.evt_eviction`` 173.6 ps early at
   the slow corner), and one clock pin's slew is 65.1 ps at the typical
