@@ -136,8 +136,8 @@ bank and on the synthesized top, the withdrawn-shape check and its bad
 cases, the reference model's tests, the unit benches and the spoiled-RTL
 case of the testbench (`make bench-bad`). `make help` lists every target.
 `make model` runs the Murphi models (outside CI). A clean clone of commit
-bee25ca ran `.ci/run` with an empty HOME in 21 minutes, on five cores
-beside the top's flow.
+f967073 ran `.ci/run` with an empty HOME in 21 minutes 8 seconds, with
+nothing else running.
 
 `make signoff` rebuilds both levels from the committed files to GDS (the
 bank, its port-buffer ECO, its views one corner a session, the top on
