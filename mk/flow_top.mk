@@ -13,8 +13,9 @@ TOP_STAGE_INPUTS = \
   2_3_floorplan_tapcell.odb:flow/jre_top/fence.tcl \
   2_4_floorplan_pdn.odb:flow/jre_top/pdn.tcl,flow/common/pdn_checks.tcl \
   3_3_place_gp.odb:flow/jre_top/post_global_place.tcl,flow/jre_top/scan_stitch.tcl \
+  3_4_place_resized.odb:flow/jre_top/pre_resize.tcl \
   3_5_place_dp.odb:flow/common/place_checks.tcl \
-  4_1_cts.odb:flow/jre_top/cts_route.mk,flow/jre_top/clock_trunk.tcl,flow/common/cts_pre.tcl,flow/common/cts_post.tcl \
+  4_1_cts.odb:flow/jre_top/cts_route.mk,flow/jre_top/clock_trunk.tcl,flow/jre_top/cts_post_top.tcl,flow/common/cts_pre.tcl,flow/common/cts_post.tcl \
   5_1_grt.odb:flow/jre_top/route.mk,flow/jre_top/grt_layers.tcl \
   5_2_route.odb:flow/jre_top/drt_prepare.tcl,flow/jre_top/scan_guides.tcl
 
@@ -57,10 +58,14 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/jre_top/$(TOP_VARIANT)
 # so that its content does not restart the clock tree stage.
 TOP_BANK_GDS_routed = $(abspath $(BANK_ECO_RESULTS)/6_final.gds)
 TOP_GDS_ALLOW_EMPTY = $(if $(TOP_BANK_GDS_$(TOP_BANK)),fakeram_256x64,jre_bank)
+# The top's stages run on a pinned number of threads, so that a run repeats
+# exactly; it stands over the four of SYNTH_SETTINGS, since make takes the
+# last of two settings on its command line.
+TOP_NUM_CORES ?= 12
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   FLOW_VARIANT=$(TOP_VARIANT) JRE_BANK_VIEWS=$(TOP_VIEWS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
   JRE_BANK_GDS=$(TOP_BANK_GDS_$(TOP_BANK)) GDS_ALLOW_EMPTY=$(TOP_GDS_ALLOW_EMPTY) \
-  $(SYNTH_SETTINGS)
+  $(SYNTH_SETTINGS) NUM_CORES=$(TOP_NUM_CORES)
 
 # Started from a netlist, ORFS writes no 1_1_yosys_canonicalize.rtlil, and
 # every later call then synthesizes again and rebuilds every stage. A stand-in

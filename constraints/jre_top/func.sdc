@@ -9,8 +9,21 @@ set_clock_uncertainty -setup 30 [get_clocks clk_pt]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # clk_ctl is divided from clk_core outside the block and shares its waveform
-# origin, so the pair is timed together. Nothing crosses to or from clk_pt.
-set_clock_groups -asynchronous -group [get_clocks clk_pt] -group [get_clocks {clk_core clk_ctl}]
+# origin, so the pair is timed together. clk_pt is asynchronous to both, and
+# no functional path crosses to or from it. The only paths that do are the
+# scan chains' links into and out of the pass-through's flops (from scan_in
+# or a lock-up latch), which carry data only in shift, where every clock is
+# the 10 ns shift clock and they are timed as usual. Here each keeps a bound
+# of one shift period without clock latency, rather than a clock group,
+# which would leave it unbounded.
+# Paths from clk_core or clk_ctl into clk_pt are bounded to one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks {clk_core clk_ctl}] -to [get_clocks clk_pt]
+# The clocks are asynchronous, so such a path has no hold relation.
+set_false_path -hold -from [get_clocks {clk_core clk_ctl}] -to [get_clocks clk_pt]
+# Paths from clk_pt into clk_core or clk_ctl are bounded to one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_pt] -to [get_clocks {clk_core clk_ctl}]
+# The clocks are asynchronous, so such a path has no hold relation.
+set_false_path -hold -from [get_clocks clk_pt] -to [get_clocks {clk_core clk_ctl}]
 
 # The flow reads this file again once the tree is built, with ::clock_tree_built set.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -66,6 +66,50 @@ puts "jre abstract: jre_bank_$corner.lib written with $dropped driving cells lef
 # Every layer that the bank uses is blocked over its whole outline, pins
 # aside, so the top routes over it on M7 alone.
 if { $::env(JRE_WRITE_LEF) } {
-  write_abstract_lef -bloat_occupied_layers [file join $out_dir jre_bank.lef]
-  puts "jre abstract: jre_bank.lef written"
+  set lef_file [file join $out_dir jre_bank.lef]
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # SUPPLY PIN PIECES
+  # The static drop analysis ties each pin shape to the grid at one node in
+  # its middle, so a bank's M6 supply pins, each a single 186.9 um strap,
+  # drew the whole bank's current at its centre: the first routed top read
+  # 15 to 20 mV there, and VSS's worst point was a bank's. Each strap is
+  # written as overlapping pieces of the same metal, so the current enters
+  # along it as the bank's own grid spreads it. The overlap is wider than
+  # any M6 to M7 via, so every via of the top's grid lands within one piece.
+  set piece 5.4
+  set overlap 1.0
+  set input [open $lef_file]
+  set lines [split [read $input] \n]
+  close $input
+  set output [open $lef_file w]
+  set supply 0
+  set layer ""
+  set pieces 0
+  foreach line $lines {
+    if { [regexp {^\s*PIN\s+(\S+)} $line -> pin] } {
+      set supply 0
+    }
+    if { [regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line] } {
+      set supply 1
+    }
+    if { [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer] } {
+    }
+    if { $supply && $layer eq "M6" &&
+         [regexp {^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;} $line -> indent x0 y0 x1 y1] &&
+         $x1 - $x0 > 4 * $piece } {
+      for { set x $x0 } { $x < $x1 } { set x [expr { $x + $piece }] } {
+        set end [expr { min($x + $piece + $overlap, $x1) }]
+        puts $output [format "%sRECT  %.3f %s %.3f %s ;" $indent $x $y0 $end $y1]
+        incr pieces
+        if { $end >= $x1 } {
+          break
+        }
+      }
+      continue
+    }
+    puts $output $line
+  }
+  close $output
+  puts "jre abstract: jre_bank.lef written, its M6 supply pins in $pieces pieces"
 }

@@ -10,8 +10,9 @@ JRE_TOP_HOOKS = $(JRE_ROOT)/flow/jre_top
 export PLATFORM_DIR = $(JRE_ROOT)/build/platform/asap7
 export WORK_HOME = $(JRE_ROOT)/build/flow/jre_top
 export FLOW_VARIANT ?= base
-# The top runs alone on the machine, on eight threads.
-export NUM_CORES = 8
+# The thread count comes from make's command line (TOP_NUM_CORES in
+# mk/flow_top.mk).
+export NUM_CORES ?= 8
 
 # SYNTHESIS
 # The top is synthesized by the project's synthesis rule with jre_bank as a
@@ -65,11 +66,15 @@ export MACRO_PLACE_HALO = 0 0
 
 # The two stages each way of the pass-through (273 bits south, the credit
 # north) are about 200 um2 of scan flops. fence.tcl places them as a fixed
-# array where the middle channel crosses the spine (about 310 um2), and the
-# fence widens only if they would fill more than 70 % of it, which leaves
-# room for the taps.
+# array where the middle channel crosses the spine. Their companions, the
+# QN inverters and the port buffers (geometry.tcl), add about 64 um2 and join
+# the fence at global placement. The fence widens until all of it fills at
+# most 60 %, which leaves room for the taps and the repair's resizing, and
+# puts its west and east edges 2.6 um clear of the bank corners, where the
+# first routed top's overflow and router violations stood.
 export JRE_PASSTHROUGH_INSTANCE = u_passthrough
-export JRE_FENCE_DENSITY = 0.7
+export JRE_FENCE_DENSITY = 0.6
+export JRE_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # The flops of the two jre_sync instances stay off the chains, so that no
 # chain ends on a first stage. Synthesis renames their second stage after
@@ -98,6 +103,7 @@ export PRE_FINAL_REPORT_TCL = $(JRE_TOP_HOOKS)/layer_rc.tcl
 # room under the spine's long wires.
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(JRE_TOP_HOOKS)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(JRE_TOP_HOOKS)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(JRE_HOOKS)/place_checks.tcl
 export JRE_SCAN_CHAINS = 4
 

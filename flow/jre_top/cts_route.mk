@@ -8,7 +8,10 @@
 # arrival, and repairs then.
 export PRE_CTS_TCL = $(JRE_TOP_HOOKS)/clock_trunk.tcl
 export JRE_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
-export POST_CTS_TCL = $(JRE_HOOKS)/cts_post.tcl
+# cts_post_top.tcl first delays clk_ctl's root to clk_core's mean arrival,
+# then runs cts_post.tcl.
+export POST_CTS_TCL = $(JRE_TOP_HOOKS)/cts_post_top.tcl
+export JRE_CTL_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export JRE_MACRO_CLOCK_PINS = jre_bank/clk_core
 export JRE_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -4,17 +4,34 @@ source [file join [file dirname [info script]] geometry.tcl]
 # The top places no cell over a bank. The blockages are made only after the
 # macro placer has run, which counts them as taken area on top of the banks
 # and then finds no room for the cells (MPL-0065).
+# Each also takes the spine's row next to its bank. That row's rail lies on
+# the bank's edge, where pdngen drops the M2 to M7 via stacks because they
+# would reach into the bank's blocked layers, so outside the channels the
+# rail has no feed: on the first routed top, the clk_ctl buffers on it under
+# u_bank0 dropped 34.9 mV. Its taps stay.
 set block [ord::get_db_block]
+set geometry [jre_top_geometry]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set edge_rows {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "jre_bank" } {
     set box [$inst getBBox]
-    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if { $y0 >= [dict get $geometry spine_top] } {
+      set y0 [expr { $y0 - $row_height }]
+      lappend edge_rows [list [$box xMin] $y0 [$box xMax] [$box yMin]]
+    } else {
+      set y1 [expr { $y1 + $row_height }]
+      lappend edge_rows [list [$box xMin] [$box yMax] [$box xMax] $y1]
+    }
+    odb::dbBlockage_create $block [$box xMin] $y0 [$box xMax] $y1
   }
 }
 
 # PASS-THROUGH CELLS AND FENCE
-set geometry [jre_top_geometry]
 lassign [jre_fence_members $block] members area flops
+set area [jre_fence_area $block $members]
 lassign [jre_fence_box $geometry $area] west bottom east top
 
 # The global placer mishandles a fence next to fixed macros: it charges the
@@ -76,10 +93,29 @@ foreach inst $loose {
   dict lappend halves $smaller [list $inst [expr { ($west + $east) / 2 }]]
 }
 
+# QN INVERTERS
+# Each flop's QN inverter (a companion, geometry.tcl) stands just east of
+# it, so that a bit's two stages, their inverters and its pins line up. The
+# port buffers come with global placement and are legalized into the fence.
+set inverters [dict create]
+foreach companion [jre_fence_companions $block $members] {
+  if { ![regexp {^INV} [[$companion getMaster] getName]] } continue
+  set input [[$companion findITerm A] getNet]
+  if { $input eq "NULL" } continue
+  set driver [$input getFirstOutput]
+  if { $driver ne "NULL" && [[[$driver getInst] getMaster] isSequential] } {
+    dict set inverters [[$driver getInst] getName] $companion
+  }
+}
+
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set widest 0
 foreach inst $members {
-  set widest [expr { max($widest, [[$inst getMaster] getWidth]) }]
+  set width [[$inst getMaster] getWidth]
+  if { [dict exists $inverters [$inst getName]] } {
+    incr width [[[dict get $inverters [$inst getName]] getMaster] getWidth]
+  }
+  set widest [expr { max($widest, $width) }]
 }
 set column_pitch [expr { (($widest + $site_width - 1) / $site_width) * $site_width }]
 set columns [expr { ($east - $west) / $column_pitch }]
@@ -101,7 +137,22 @@ foreach inst [$block getInsts] {
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+lappend taken {*}$edge_rows
 
+# The array is centred in the fence, under the pins, with a tenth of its
+# slots spare for the taps.
+set most [tcl::mathfunc::max [llength [dict get $halves north]] [llength [dict get $halves south]]]
+set needed [expr { int(ceil(1.1 * $most / ([llength $rows] / 2))) }]
+set first [expr { max(0, ($columns - $needed) / 2) }]
+set order {}
+for { set column $first } { $column < $columns } { incr column } {
+  lappend order $column
+}
+for { set column [expr { $first - 1 }] } { $column >= 0 } { incr column -1 } {
+  lappend order $column
+}
+
+set placed_inverters 0
 foreach half {north south} {
   set cells [lsort -integer -index 1 [dict get $halves $half]]
   set half_rows {}
@@ -112,7 +163,10 @@ foreach half {north south} {
   }
   set half_rows [lsort -integer [expr { $half eq "north" ? "-decreasing" : "-increasing" }] -index 0 $half_rows]
   set index 0
-  for { set column 0 } { $column < $columns && $index < [llength $cells] } { incr column } {
+  foreach column $order {
+    if { $index == [llength $cells] } {
+      break
+    }
     set x [expr { $west + $column * $column_pitch }]
     foreach row $half_rows {
       if { $index == [llength $cells] } {
@@ -133,6 +187,13 @@ foreach half {north south} {
       $inst setOrient $orient
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
+      if { [dict exists $inverters [$inst getName]] } {
+        set inverter [dict get $inverters [$inst getName]]
+        $inverter setOrient $orient
+        $inverter setLocation [expr { $x + [[$inst getMaster] getWidth] }] $y
+        $inverter setPlacementStatus FIRM
+        incr placed_inverters
+      }
       incr index
     }
   }
@@ -143,4 +204,5 @@ foreach half {north south} {
 
 puts "jre fence: [llength $members] cells ($flops flops) of $::env(JRE_PASSTHROUGH_INSTANCE) fixed in\
   ([jre_um $geometry $west] [jre_um $geometry $bottom]) ([jre_um $geometry $east] [jre_um $geometry $top]),\
-  [format %.0f [expr { 100 * $area / (double($east - $west) * ($top - $bottom)) }]] % full"
+  [format %.0f [expr { 100 * $area / (double($east - $west) * ($top - $bottom)) }]] % full with its companions,\
+  $placed_inverters QN inverters beside their flops, columns $first to [expr { $first + $needed - 1 }] of $columns"

@@ -110,6 +110,130 @@ proc jre_fence_members { block } {
   return [list $members $area $flops]
 }
 
+# The pass-through's own cells are not all named after it. The scan swap
+# puts an inverter behind each flop's QN, which feeds the next stage or the
+# output, and the global placer's port buffers stand between the flops and
+# the ptn_ and pts_ ports. Left out of the fence, the first routed top had
+# about 350 of them legalized in a strip along the fence's west edge, and
+# every one of their nets crossed that edge: the global router's overflow
+# (a single gcell column at x = 401.3 to 401.9 um, capacity 18 to 19,
+# demand 20) and the detailed router's 44 violations lay there. A companion
+# is a cell that is not sequential and whose every signal net reaches only
+# the fence's cells, other companions and the pass-through's ports; the
+# buffers on those ports are companions from the start.
+proc jre_passthrough_port { bterm } {
+  return [regexp {^(ptn_|pts_)} [$bterm getName]]
+}
+
+proc jre_fence_companions { block members } {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside [$inst getName] 1
+  }
+  set candidates {}
+  set companions {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [dict exists $inside [$inst getName]] || [$master isSequential] || [$master isBlock] } {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      lappend nets [$iterm getNet]
+    }
+    if { [llength $nets] == 0 } {
+      continue
+    }
+    set port_buffer 0
+    if { [regexp {^BUF} [$master getName]] } {
+      foreach net $nets {
+        foreach bterm [$net getBTerms] {
+          if { [jre_passthrough_port $bterm] } {
+            set port_buffer 1
+          }
+        }
+      }
+    }
+    if { $port_buffer } {
+      dict set inside [$inst getName] 1
+      lappend companions $inst
+    } else {
+      lappend candidates [list $inst $nets]
+    }
+  }
+  set changed 1
+  while { $changed } {
+    set changed 0
+    set left {}
+    foreach candidate $candidates {
+      lassign $candidate inst nets
+      set ok 1
+      foreach net $nets {
+        foreach bterm [$net getBTerms] {
+          if { ![jre_passthrough_port $bterm] } {
+            set ok 0
+          }
+        }
+        foreach iterm [$net getITerms] {
+          set other [$iterm getInst]
+          if { $other ne $inst && ![dict exists $inside [$other getName]] } {
+            set ok 0
+          }
+        }
+      }
+      if { $ok } {
+        dict set inside [$inst getName] 1
+        lappend companions $inst
+        set changed 1
+      } else {
+        lappend left $candidate
+      }
+    }
+    set candidates $left
+  }
+  return $companions
+}
+
+# The fence's area counts the unit's cells, the companions that are not
+# port buffers, and one port buffer of the size that the placer uses for
+# each pass-through port, whether the buffers exist yet or not, so that the
+# floorplan and the later stages size the same fence.
+proc jre_fence_area { block members } {
+  set area 0
+  foreach inst [concat $members [jre_fence_companions $block $members]] {
+    set master [$inst getMaster]
+    set port_buffer 0
+    if { [regexp {^BUF} [$master getName]] } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" } continue
+        foreach bterm [$net getBTerms] {
+          if { [jre_passthrough_port $bterm] } {
+            set port_buffer 1
+          }
+        }
+      }
+    }
+    if { !$port_buffer } {
+      set area [expr { $area + double([$master getWidth]) * [$master getHeight] }]
+    }
+  }
+  set buffer [[ord::get_db] findMaster $::env(JRE_PORT_BUFFER)]
+  if { $buffer eq "NULL" } {
+    jre_fail fence "no master $::env(JRE_PORT_BUFFER)"
+  }
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if { [jre_passthrough_port $bterm] } {
+      incr ports
+    }
+  }
+  return [expr { $area + $ports * double([$buffer getWidth]) * [$buffer getHeight] }]
+}
+
 # The fence spans the spine where the middle channel crosses it, and widens
 # symmetrically in steps until its cells fill at most JRE_FENCE_DENSITY.
 proc jre_fence_box { geometry area } {

@@ -139,10 +139,24 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     $buffer_input disconnect
     $buffer_input connect $previous
   } else {
+    # The placer put no buffer on a port that a tie drives, so the chain's
+    # end gets one of its own here (first routed top: four scan_out ports
+    # met the last flop with no buffer between).
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tied $out_net
     $port disconnect
-    $port connect $previous
+    set master [[ord::get_db] findMaster $::env(JRE_PORT_BUFFER)]
+    set buffer [odb::dbInst_create $block $master "scan_out_port_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation \
+      [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }] \
+      [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    $buffer setPlacementStatus PLACED
   }
   if { $tied ne "NULL" && [llength [$tied getITerms]] == 1 && [$tied getBTermCount] == 0 } {
     set tie [[lindex [$tied getITerms] 0] getInst]

@@ -1,0 +1,247 @@
+# AFTER THE TOP'S CLOCK TREE
+# Two delays that the tree builder cannot give, since it builds each net
+# that clock_trunk.tcl names on its own, are added here by chains of buffers
+# at the head of a net, each as long as brings a mean arrival at the slow
+# corner to the one it is measured against. The chains slow with the corner
+# as the trunk's buffers do. Then the constraints are read again and timing
+# is repaired (flow/common/cts_post.tcl).
+#
+# 1. The clock gates of each column hang on a tap of their own with no tree
+#    (clock_trunk.tcl), so their registers are clocked before the column's
+#    others: on the first routed top, 34 of clk_core's 411 port registers
+#    stood up to 173.6 ps from the mean (u_axi_master.evt_eviction, gated),
+#    against sign-off's 62.5 ps. Each gate tap's net gets a chain until its
+#    registers' mean meets that of the registers on the column's tap.
+# 2. clk_ctl is divided from clk_core outside the block and timed with it
+#    (func constraints). On the first routed top its registers were clocked
+#    351.6 ps before clk_core's, and the clk_ctl to clk_core paths in u_csr
+#    missed hold by up to 37 ps at the fast corner. clk_ctl's root gets a
+#    chain until its mean meets clk_core's.
+source [file join $::env(JRE_HOOKS) checks.tcl]
+# The stage reads the constraints that the flow wrote, which lack the mean
+# arrival procedures that the project's SDC sources.
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set ::jre_strong [[ord::get_db] findMaster $::env(JRE_TRUNK_BUFFER)]
+set ::jre_delay [[ord::get_db] findMaster $::env(JRE_CTL_DELAY_BUFFER)]
+if { $::jre_strong eq "NULL" || $::jre_delay eq "NULL" } {
+  jre_fail cts "no master $::env(JRE_TRUNK_BUFFER) or $::env(JRE_CTL_DELAY_BUFFER)"
+}
+
+# A buffer between the net and all its loads but the banks' clock buffers,
+# placed at the first load.
+proc jre_delay_buffer { block net_name master } {
+  set root [$block findNet $net_name]
+  if { $root eq "NULL" } {
+    jre_fail cts "no net $net_name"
+  }
+  set index [incr ::jre_delay_count]
+  set buffer [odb::dbInst_create $block $master "clk_delay_$index"]
+  set net [odb::dbNet_create $block "clk_delay_${index}_net"]
+  $net setSigType CLOCK
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if { [$iterm isInputSignal] && ![string match jre_bank_clkbuf_* [[$iterm getInst] getName]] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 0 } {
+    jre_fail cts "$net_name drives no cell"
+  }
+  lassign [[lindex $loads 0] getAvgXY] ok x y
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+set ::jre_delay_count 0
+
+# The tap net that a register's clock pin hangs under, or "" for none.
+proc jre_tap_of { iterm } {
+  set net [$iterm getNet]
+  for { set level 0 } { $level < 60 && $net ne "NULL" } { incr level } {
+    if { [regexp {^clk_core_(gate_)?tap_[0-3]_net$} [$net getName]] } {
+      return [$net getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if { $input eq "NULL" } {
+      set input [$inst findITerm CLK]
+    }
+    if { $input eq "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Mean slow-corner arrival in ps of the registers of each group:
+# clk_core_tap_N_net, clk_core_gate_tap_N_net, clk_core, clk_ctl.
+proc jre_means {} {
+  estimate_parasitics -placement
+  set sums {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if { ![dict exists $corners slow] } continue
+      set ps [expr { [dict get $corners slow] * 1e12 }]
+      set groups [list $clock]
+      if { $clock eq "clk_core" } {
+        set tap [jre_tap_of [sta::sta_to_db_pin $pin]]
+        if { $tap ne "" } {
+          lappend groups $tap
+        }
+      }
+      foreach group $groups {
+        dict set sums $group [expr { ([dict exists $sums $group] ? [dict get $sums $group] : 0) + $ps }]
+        dict incr counts $group
+      }
+    }
+  }
+  set means {}
+  dict for {group sum} $sums {
+    dict set means $group [expr { $sum / [dict get $counts $group] }]
+  }
+  return $means
+}
+
+# Chains at the head of the nets of groups {net group}, so that each
+# group's mean meets the target group's. The first buffer of a chain (the
+# one that ends up driving the loads) is strong, the rest are small; the
+# small ones' step is measured on the second and third. A group left more
+# than 30 ps off is reported, and the clock tree check judges the result.
+proc jre_balance { block groups target } {
+  set means [jre_means]
+  set todo {}
+  foreach entry $groups {
+    lassign $entry net group
+    if { ![dict exists $means $group] || ![dict exists $means $target] } {
+      jre_fail cts "no registers measured for $group or $target"
+    }
+    puts [format "jre cts: %s %.1f ps, %s %.1f ps" $group [dict get $means $group] $target [dict get $means $target]]
+    if { [dict get $means $target] - [dict get $means $group] > 20 } {
+      lappend todo $entry
+    }
+  }
+  if { [llength $todo] == 0 } {
+    return
+  }
+  foreach entry $todo {
+    jre_delay_buffer $block [lindex $entry 0] $::jre_strong
+    jre_delay_buffer $block [lindex $entry 0] $::jre_delay
+  }
+  set first [jre_means]
+  foreach entry $todo {
+    jre_delay_buffer $block [lindex $entry 0] $::jre_delay
+  }
+  set second [jre_means]
+  foreach entry $todo {
+    lassign $entry net group
+    set step [expr { [dict get $second $group] - [dict get $first $group] }]
+    set gap [expr { [dict get $second $target] - [dict get $second $group] }]
+    if { $step <= 1 } {
+      jre_fail cts [format "a buffer on %s moved its registers by %.1f ps" $net $step]
+    }
+    set more [expr { max(0, int(round($gap / $step))) }]
+    if { $more > 80 } {
+      jre_fail cts [format "%s would need %d more buffers of %.1f ps" $net $more $step]
+    }
+    for { set i 0 } { $i < $more } { incr i } {
+      jre_delay_buffer $block $net $::jre_delay
+    }
+    puts [format "jre cts: %s gets %d buffers after its first three, %.1f ps each" $net $more $step]
+  }
+  set final [jre_means]
+  foreach entry $todo {
+    lassign $entry net group
+    set gap [expr { [dict get $final $group] - [dict get $final $target] }]
+    puts [format "jre cts: %s now %+.1f ps from %s" $group $gap $target]
+    if { abs($gap) > 30 } {
+      puts "jre cts: warning, $group stays more than 30 ps from $target"
+    }
+  }
+}
+
+# BANK CLOCK PINS
+# A bank's flops are clocked about 226 to 296 ps after its clock pin (the
+# routed bank at the slow corner). Hung at the leaf level of the top's tree
+# (flow/common/cts_post.tcl), the first routed top's bank flops came 92 to
+# 233 ps after the top's. So each bank's clock pin gets a strong buffer of its
+# own, fed straight from its column's tap, above the tree that the tree
+# builder made below the tap, and placed in the spine at the pin.
+set kept {}
+foreach entry $::jre_macro_clock_pins {
+  lassign $entry inst_name pin_name root
+  set inst [$block findInst $inst_name]
+  if { [[$inst getMaster] getName] ne "jre_bank" } {
+    lappend kept $entry
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] ok px py
+  set best ""
+  foreach column {0 1 2 3} {
+    set tap [$block findInst clk_core_tap_$column]
+    if { $tap eq "NULL" } {
+      jre_fail cts "no clk_core_tap_$column"
+    }
+    lassign [$tap getLocation] tx ty
+    if { $best eq "" || abs($tx - $px) < $best_distance } {
+      set best $tap
+      set best_distance [expr { abs($tx - $px) }]
+    }
+  }
+  lassign [$best getLocation] tx ty
+  set buffer [odb::dbInst_create $block $::jre_strong "jre_bank_clkbuf_$inst_name"]
+  set net [odb::dbNet_create $block "jre_bank_clknet_$inst_name"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $px $ty
+  $buffer setPlacementStatus PLACED
+  puts [format "jre cts: %s/%s on its own %s fed from %s, %.1f um along the spine" $inst_name $pin_name \
+    [$::jre_strong getName] [$best getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+}
+set ::jre_macro_clock_pins $kept
+
+# Every tap's and gate tap's registers are brought to the latest group's
+# mean, which evens the columns too, and then clk_ctl to clk_core's.
+set groups {}
+foreach column {0 1 2 3} {
+  foreach net [list clk_core_tap_${column}_net clk_core_gate_tap_${column}_net] {
+    lappend groups [list $net $net]
+  }
+}
+set means [jre_means]
+set latest ""
+foreach entry $groups {
+  set group [lindex $entry 1]
+  if { ![dict exists $means $group] } {
+    jre_fail cts "no registers hang under $group"
+  }
+  if { $latest eq "" || [dict get $means $group] > [dict get $means $latest] } {
+    set latest $group
+  }
+}
+set others {}
+foreach entry $groups {
+  if { [lindex $entry 1] ne $latest } {
+    lappend others $entry
+  }
+}
+jre_balance $block $others $latest
+jre_balance $block [list [list clk_ctl clk_ctl]] clk_core
+puts "jre cts: $::jre_delay_count delay buffers in all"
+
+source [file join $::env(JRE_HOOKS) cts_post.tcl]
