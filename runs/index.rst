@@ -27,4 +27,8 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-24  jre_top (c485bb2)      global route     -228.5 cts              +18.8     9,109             clk_core skew 325 ps        top clock tree and global route
 2026-12-24  jre_top (bee25ca)      global route     -16.4 cts   -41         +19.7     67                10,554 hold buffers         top route
 2026-12-24  jre_top (7adb84e)      sign-off run     +22.1       0           -37.0     67        44     33,856 cells, failed        top sign-off run
+2026-12-24  jre_top, pass 2        global route     -403 cts              +19.8     1,248            1,052 fence companions      top second layout pass
+2026-12-24  jre_top, pass 4        global route     +1.4 cts              +19.8     354              9,786 hold buffers          top second layout pass
+2026-12-24  jre_top, pass 5        global route     +1.4 cts              +19.8     1,124            757 in the fence            top second layout pass
+2026-12-24  jre_top, pass 6        global route     +30.6 cts             +19.8     1,324            29.1 um fence               top second layout pass
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================

@@ -58,22 +58,30 @@ export MACRO_PLACEMENT_TCL = $(JRE_TOP_HOOKS)/banks.tcl
 # The fence is made once the taps stand, so that its array avoids them.
 export POST_TAPCELL_TCL = $(JRE_TOP_HOOKS)/fence.tcl
 
-# Rows run right up to the banks. The bank's abstract already keeps its
-# cells 1.08 um inside its outline.
+# Rows run right up to the banks' sides. The bank's abstract already keeps
+# its cells 1.08 um inside its outline. The spine's row next to a bank's pin
+# edge is cut under the bank (half a row of halo takes that row alone): its
+# rail lies on the bank's edge, where pdngen drops the M2 to M7 via stacks
+# because they would reach into the bank's blocked layers, so outside the
+# channels that rail has no feed. On the first routed top, the clk_ctl
+# buffers on it under u_bank0 dropped 34.9 mV.
 export MACRO_ROWS_HALO_X = 0
-export MACRO_ROWS_HALO_Y = 0
+export MACRO_ROWS_HALO_Y = 0.135
 export MACRO_PLACE_HALO = 0 0
 
 # The two stages each way of the pass-through (273 bits south, the credit
 # north) are about 200 um2 of scan flops. fence.tcl places them as a fixed
-# array where the middle channel crosses the spine. Their companions, the
-# QN inverters and the port buffers (geometry.tcl), add about 64 um2 and join
-# the fence at global placement. The fence widens until all of it fills at
-# most 60 %, which leaves room for the taps and the repair's resizing, and
-# puts its west and east edges 2.6 um clear of the bank corners, where the
-# first routed top's overflow and router violations stood.
+# array where the middle channel crosses the spine (about 310 um2), and the
+# fence widens only if they would fill more than 70 % of it, which leaves
+# room for the taps.
+# With JRE_FENCE_COMPANIONS, the QN inverters, port buffers and hold
+# buffers of the pass-through's paths join the fence too, and count in its
+# size (geometry.tcl). Every such variant overflowed more in global routing
+# than the fence without them (runs record of the top's second layout
+# pass), so they stay outside.
 export JRE_PASSTHROUGH_INSTANCE = u_passthrough
-export JRE_FENCE_DENSITY = 0.6
+export JRE_FENCE_DENSITY = 0.7
+export JRE_FENCE_COMPANIONS = 0
 export JRE_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # The flops of the two jre_sync instances stay off the chains, so that no

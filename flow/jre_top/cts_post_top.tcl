@@ -17,6 +17,7 @@
 #    351.6 ps before clk_core's, and the clk_ctl to clk_core paths in u_csr
 #    missed hold by up to 37 ps at the fast corner. clk_ctl's root gets a
 #    chain until its mean meets clk_core's.
+set ::jre_top_hooks [file dirname [file normalize [info script]]]
 source [file join $::env(JRE_HOOKS) checks.tcl]
 # The stage reads the constraints that the flow wrote, which lack the mean
 # arrival procedures that the project's SDC sources.
@@ -245,3 +246,25 @@ jre_balance $block [list [list clk_ctl clk_ctl]] clk_core
 puts "jre cts: $::jre_delay_count delay buffers in all"
 
 source [file join $::env(JRE_HOOKS) cts_post.tcl]
+
+# FENCE AFTER REPAIR
+# Repair's hold buffers on the pass-through's paths join no group, so the
+# legalizer put them just outside the fence: on the placed top, 298 of them
+# stood in the 4 um west of its edge, and global routing overflowed there.
+# Every new cell that serves only the fence's cells and ports joins the
+# fence, and the placement is legalized again.
+source [file join $::jre_top_hooks geometry.tcl]
+set group [$block findGroup pass_through]
+if { $group eq "NULL" } {
+  jre_fail cts "no pass_through group"
+}
+set joined [jre_fence_companions $block [$group getInsts]]
+foreach inst $joined {
+  $group addInst $inst
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "jre cts: [llength $joined] repair cells joined the pass-through fence, which holds [llength [$group getInsts]] cells"
+report_worst_slack -max
+report_worst_slack -min

@@ -4,32 +4,16 @@ source [file join [file dirname [info script]] geometry.tcl]
 # The top places no cell over a bank. The blockages are made only after the
 # macro placer has run, which counts them as taken area on top of the banks
 # and then finds no room for the cells (MPL-0065).
-# Each also takes the spine's row next to its bank. That row's rail lies on
-# the bank's edge, where pdngen drops the M2 to M7 via stacks because they
-# would reach into the bank's blocked layers, so outside the channels the
-# rail has no feed: on the first routed top, the clk_ctl buffers on it under
-# u_bank0 dropped 34.9 mV. Its taps stay.
 set block [ord::get_db_block]
-set geometry [jre_top_geometry]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set edge_rows {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "jre_bank" } {
     set box [$inst getBBox]
-    set y0 [$box yMin]
-    set y1 [$box yMax]
-    if { $y0 >= [dict get $geometry spine_top] } {
-      set y0 [expr { $y0 - $row_height }]
-      lappend edge_rows [list [$box xMin] $y0 [$box xMax] [$box yMin]]
-    } else {
-      set y1 [expr { $y1 + $row_height }]
-      lappend edge_rows [list [$box xMin] [$box yMax] [$box xMax] $y1]
-    }
-    odb::dbBlockage_create $block [$box xMin] $y0 [$box xMax] $y1
+    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
 
 # PASS-THROUGH CELLS AND FENCE
+set geometry [jre_top_geometry]
 lassign [jre_fence_members $block] members area flops
 set area [jre_fence_area $block $members]
 lassign [jre_fence_box $geometry $area] west bottom east top
@@ -137,7 +121,6 @@ foreach inst [$block getInsts] {
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-lappend taken {*}$edge_rows
 
 # The array is centred in the fence, under the pins, with a tenth of its
 # slots spare for the taps.

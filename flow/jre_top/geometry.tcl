@@ -126,6 +126,9 @@ proc jre_passthrough_port { bterm } {
 }
 
 proc jre_fence_companions { block members } {
+  if { !$::env(JRE_FENCE_COMPANIONS) } {
+    return {}
+  }
   set inside [dict create]
   foreach inst $members {
     dict set inside [$inst getName] 1
@@ -202,6 +205,14 @@ proc jre_fence_companions { block members } {
 # each pass-through port, whether the buffers exist yet or not, so that the
 # floorplan and the later stages size the same fence.
 proc jre_fence_area { block members } {
+  if { !$::env(JRE_FENCE_COMPANIONS) } {
+    set area 0
+    foreach inst $members {
+      set master [$inst getMaster]
+      set area [expr { $area + double([$master getWidth]) * [$master getHeight] }]
+    }
+    return $area
+  }
   set area 0
   foreach inst [concat $members [jre_fence_companions $block $members]] {
     set master [$inst getMaster]

@@ -37,6 +37,18 @@ routing,lvs` on the mended database leaves only the router's own violations
 at the fence. Structure passes with its `[[allow]]` entries (added after the
 run, `--only structure`). So the design as a whole is **not signed off**.
 
+A second layout pass of the top (runs/2026-12-24_top_second_pass.rst)
+changed its flow: balanced clock groups after the tree (clk_ctl against
+clk_core, the taps and gate taps of each column, the banks' clock pins on
+their own buffers at the taps), port buffers for `test_mode` and the top's
+`scan_out` ports, bounds on the clk_pt scan crossings in place of a clock
+group, the spine's rows on the banks' edges cut, and the bank's supply pins
+in pieces in its abstract. It was judged at global routing only, where it
+overflowed more than the first routed top in every variant that took the
+pass-through's inverters and buffers into the fence; the committed flow
+keeps them outside. No top of this pass has been routed in detail or
+signed off, so every top figure below is still the first routed top's.
+
 Each figure names the run that gave it. The testbench figures are from the
 bank's sign-off run, which runs the bench on the RTL and on the bank's
 netlist inside the top's RTL.
@@ -204,8 +216,11 @@ Open:
 - The top's routing: 44 router violations remain after 30 passes, all at
   the pass-through fence's west edge beside the corners of u_bank1 and
   u_bank5, where global routing had left its 67 overflowed gcells. They
-  are six shorts in the top's LVS trace. The floorplan needs more room at
-  that edge (runs/2026-12-24_top_signoff.rst).
+  are six shorts in the top's LVS trace (runs/2026-12-24_top_signoff.rst).
+  The cause found since is the pass-through's QN inverters and port
+  buffers, legalized in a strip just outside the fence; taking them into
+  the fence, at any of three fence sizes, overflowed more (354 to 1,324),
+  so the fix is still open (runs/2026-12-24_top_second_pass.rst).
 - The top's hold: -37.0 ps on 174 endpoints at the fast corner, at u_csr's
   clk_ctl to clk_core crossing, whose clk_ctl registers are clocked about
   350 ps before the clk_core ones; and the clk_core tree's insertion
@@ -213,10 +228,15 @@ Open:
   means for hold: buffers need placement and routing, which the resizer
   and the detailed router could not do on a routed database (tried on
   the bank, runs/2026-12-24_top_signoff.rst), and a hold pass by threshold swaps was not finished.
-- The top's slew on its scan enables (10.36 ns at u_axi_master's clock
-  gates), its four scan_out ports without a buffer, the scan chains' clock
-  crossings without a bound in the SDC, 34 clk_core port registers off
-  their mean, and the static drop of 4.99 % on VDD and 2.18 % on VSS.
+  The second layout pass balances clk_ctl with clk_core after the tree
+  (-7.2 ps apart at the flow's estimate, from 290 ps), not yet routed.
+- On the first routed top: the slew on `test_mode` (10.36 ns at
+  u_axi_master's clock gate), its four scan_out ports without a buffer, 34
+  clk_core port registers off their mean, and the static drop of 4.99 % on
+  VDD and 2.18 % on VSS. The second layout pass puts a fix for each in the
+  flow (port buffers, balanced tap groups, the spine's edge rows cut under
+  the banks and the bank's supply pins in pieces), none yet measured by
+  sign-off (runs/2026-12-24_top_second_pass.rst).
 - The top's DRC after the ECO stage's fix: the whole run's DRC, on the
   GDS without the router's patches, found 26,581 V1 enclosure and 1,551
   corner-spacing items where the patches were, and 11 others; it was not
@@ -232,7 +252,6 @@ Open:
 - Mutant survivors 14, 18, 20 and 95 (runs/2026-12-24_bench_test_mode.rst):
   each is out of reach of the ports, for the reason given there; no test
   kills them.
-- The top's configuration says eight threads (`NUM_CORES`), but the
-  project's synthesis settings on the command line give four, so the top's
-  flow ran on four; its detailed router runs on twelve
-  (`flow/jre_top/drt_prepare.tcl`).
+- The top's flow now runs on twelve threads throughout (`TOP_NUM_CORES` in
+  `mk/flow_top.mk`); the first routed top ran its stages before the
+  detailed router on four.
