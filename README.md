@@ -46,7 +46,10 @@ group, the spine's rows on the banks' edges cut, and the bank's supply pins
 in pieces in its abstract. It was judged at global routing only, where it
 overflowed more than the first routed top in every variant that took the
 pass-through's inverters and buffers into the fence; the committed flow
-keeps them outside. No top of this pass has been routed in detail or
+keeps them outside. The constraints' clk_pt crossings now have a bound
+(`signoff run --only constrained` on the first routed top passed with one
+clk_pt period; the committed bound of one shift period was checked by the
+early run of make ci), so that pending row is gone. No top of this pass has been routed in detail or
 signed off, so every top figure below is still the first routed top's.
 
 Each figure names the run that gave it. The testbench figures are from the
