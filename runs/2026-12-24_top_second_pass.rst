@@ -1,5 +1,5 @@
 jre_top, second layout pass: fence, clock balance, ports and edge rows
-=====================================================================
+======================================================================
 
 The first routed top (runs record of the top's sign-off) left router
 violations at the pass-through fence, hold misses at u_csr's clk_ctl to
@@ -38,8 +38,8 @@ pass   fence                                       overflow       where
                                                    gcells)
 6      29.1 um at 35 %, about 42 % with the        1,324 (453     x = 390 to 420 um, vertical at the
        hold buffers                                gcells)        middle channel's mouths
-7      as pass 1 (11.8 um, companions outside),    see below
-       with every other change of this pass
+7      as pass 1 (11.8 um, companions outside),    50 (35         x = 399.0 to 402.4 um, as in pass 1
+       with every other change of this pass        gcells)
 =====  ==========================================  =============  ======================================
 
 In pass 2 the legalizer scattered the inverters among the array, so the
@@ -59,6 +59,13 @@ back to the first fence, with the companions outside
 
 The flow's slack after the tree in pass 6 was setup +30.6 ps and hold
 +19.8 ps.
+
+Pass 7 (commit f4d1eb8) overflowed in 35 gcells, 50 in all (M6 20, M4
+11, M2 9), in the same column at the fence's west edge as pass 1, after the
+tree at setup +22.6 ps and hold +19.5 ps (9,427 hold buffers), clk_ctl
++8.8 ps from clk_core and the tap groups +2.4 to +40.9 ps from the
+target group. It is the committed flow; its detailed routing was started and not
+finished in this session.
 
 Pass 3 took the spine's edge rows off with extended placement blockages
 (below); the detailed placer then failed (DPL-0033, 64 taps no longer in

@@ -31,4 +31,5 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-24  jre_top, pass 4        global route     +1.4 cts              +19.8     354              9,786 hold buffers          top second layout pass
 2026-12-24  jre_top, pass 5        global route     +1.4 cts              +19.8     1,124            757 in the fence            top second layout pass
 2026-12-24  jre_top, pass 6        global route     +30.6 cts             +19.8     1,324            29.1 um fence               top second layout pass
+2026-12-24  jre_top (f4d1eb8)      global route     +22.6 cts             +19.5     50               9,427 hold buffers          top second layout pass
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================

@@ -71,7 +71,7 @@ netlist inside the top's RTL.
 | bank clock insertion, SRAM clock against its flops | the project's clock tree check | 296 ps insertion (limit 250), SRAMs up to 55 ps after the flops (limit 50) | `make check-clock-tree` on the routed bank before the ECO |
 | top placement, slow corner, ideal clocks | within about 5 % of the period | +57.1 ps, TNS 0, 22,253 top cells | runs/2026-12-24_top_place_third.rst |
 | top clock tree | the project's clock tree check | clk_core insertion 794.0 ps (limit 500), skew 475.1 ps (limit 125), clk_ctl registers 351.6 ps before clk_core's (miss) | `make check-clock-tree` on the routed top, runs/2026-12-24_top_signoff.rst |
-| top global route | no overflow | 67 overflowed gcells where the spine crosses the pass-through fence (miss), the 128 bank scan nets left to the detailed router | runs/2026-12-24_top_route.rst |
+| top global route | no overflow | 67 overflowed gcells where the spine crosses the pass-through fence (miss), the 128 bank scan nets left to the detailed router; the committed flow (second pass, pass 7): 50 in 35 gcells at the same column (miss) | runs/2026-12-24_top_route.rst, runs/2026-12-24_top_second_pass.rst |
 | top detailed route | no violation | 44 after 30 passes, all at the fence's west edge beside u_bank1 and u_bank5 (miss) | runs/2026-12-24_top_signoff.rst |
 | top setup and hold, both modes, slow, typical and fast | met | setup +22.1 ps; hold -37.0 ps on 174 endpoints at the fast corner (miss) | top sign-off run at 7adb84e |
 | withdrawn fakeram_256x128 | none at any level | none | make ci |
@@ -151,8 +151,9 @@ bank and on the synthesized top, the withdrawn-shape check and its bad
 cases, the reference model's tests, the unit benches and the spoiled-RTL
 case of the testbench (`make bench-bad`). `make help` lists every target.
 `make model` runs the Murphi models (outside CI). A clean clone of commit
-f967073 ran `.ci/run` with an empty HOME in 21 minutes 8 seconds, with
-nothing else running.
+f4d1eb8 ran `.ci/run` with an empty HOME in 22 minutes 12 seconds, beside
+a top flow run on twelve threads (f967073, with nothing else running: 21
+minutes 8 seconds).
 
 `make signoff` rebuilds both levels from the committed files to GDS (the
 bank, its port-buffer ECO, its views one corner a session, the top on
@@ -223,7 +224,10 @@ Open:
   The cause found since is the pass-through's QN inverters and port
   buffers, legalized in a strip just outside the fence; taking them into
   the fence, at any of three fence sizes, overflowed more (354 to 1,324),
-  so the fix is still open (runs/2026-12-24_top_second_pass.rst).
+  so the fix is still open (runs/2026-12-24_top_second_pass.rst). The
+  committed flow's global route (pass 7, with the second pass's clock,
+  port, constraint and grid changes) overflows in 35 gcells at that same
+  column, with setup +22.6 ps and hold +19.5 ps after the tree.
 - The top's hold: -37.0 ps on 174 endpoints at the fast corner, at u_csr's
   clk_ctl to clk_core crossing, whose clk_ctl registers are clocked about
   350 ps before the clk_core ones; and the clk_core tree's insertion
