@@ -5,7 +5,8 @@
 # step runs even when an earlier one fails, and the target fails at the end
 # if any did. Only SIGNOFF PASS is signed off; the pending rows of
 # signoff/pending and tb/pending list what is open.
-SIGNOFF_FULL := signoff run -j 8 --record
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FULL = signoff run -j $(SIGNOFF_JOBS) --record
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS ?= scan-sim-bank scan-sim-top four-state check-slvt check-passthrough check-clock-tree \
   check-bank-utilization check-ir-sum check-flat-timing check-withdrawn scan-sim-bad four-state-bad own-checks-bad
@@ -28,10 +29,14 @@ own-checks: ## the project's own checks of what the signoff command does not mea
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
+# The bank's sign-off run needs only the bank, so it runs beside the top's
+# layout, on three jobs, since the top's detailed router takes twelve.
 signoff: ## from a clean checkout: both levels to GDS, the signoff command on each, and the own checks
 	@failed=; \
-	$(MAKE) --no-print-directory signoff-layout || failed="$$failed layout"; \
-	$(MAKE) --no-print-directory signoff-bank || failed="$$failed signoff-bank"; \
+	$(MAKE) --no-print-directory bank-gds bank-eco || failed="$$failed bank-layout"; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=3 signoff-bank & bank=$$!; \
+	$(MAKE) --no-print-directory TOP_BANK=routed top-eco || failed="$$failed top-layout"; \
+	wait $$bank || failed="$$failed signoff-bank"; \
 	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
