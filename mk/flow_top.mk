@@ -68,11 +68,19 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
   $(SYNTH_SETTINGS) NUM_CORES=$(TOP_NUM_CORES)
 
 # Started from a netlist, ORFS writes no 1_1_yosys_canonicalize.rtlil, and
-# every later call then synthesizes again and rebuilds every stage. A stand-in
-# just older than the netlist copy keeps the chain whole, and ORFS still
-# synthesizes again when the netlist or a library is newer.
-TOP_SYNTH_KEEP = if [ -e $(TOP_RESULTS)/1_2_yosys.v ] && [ ! -e $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil ]; then \
-  touch -d @$$(( $$(stat -c %Y $(TOP_RESULTS)/1_2_yosys.v) - 1 )) $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil; fi
+# copies the netlist with its own date. The stand-in and the copy are dated
+# just before 1_synth.odb whenever that is newer than the netlist, the bank's
+# views and the clock period, so that synthesis counts as done. Otherwise
+# every ORFS call synthesized again and rebuilt every stage once the views
+# were newer than the netlist. A missing stand-in is made just older than
+# the copy.
+TOP_SYNTH_KEEP = r=$(TOP_RESULTS); \
+  if [ -e $$r/1_synth.odb ] && [ -e $$r/1_2_yosys.v ] && [ -e $$r/clock_period.txt ] \
+     && [ -z "$$(find $(abspath $(TOP_NETLIST)) $(TOP_VIEWS) $$r/clock_period.txt -newer $$r/1_synth.odb)" ]; then \
+    t=$$(( $$(stat -c %Y $$r/1_synth.odb) - 2 )); touch -d @$$t $$r/1_1_yosys_canonicalize.rtlil; \
+    touch -d @$$(( t + 1 )) $$r/1_2_yosys.v $$r/1_2_yosys.sdc; \
+  elif [ -e $$r/1_2_yosys.v ] && [ ! -e $$r/1_1_yosys_canonicalize.rtlil ]; then \
+    touch -d @$$(( $$(stat -c %Y $$r/1_2_yosys.v) - 1 )) $$r/1_1_yosys_canonicalize.rtlil; fi
 
 .PHONY: top-bank-views top-floorplan top-place top-cts top-route top-gds top-grt top-timing check-floorplan-top \
   check-floorplan-top-bad top-clean
