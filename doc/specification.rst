@@ -414,9 +414,9 @@ item                                                       size
 =========================================================  =====================================
 bank outline                                               190 x 76 um
 channels between banks, and along the west and east edges  12 um
-spine                                                      26 um
+spine                                                      28 um
 die                                                        4 x 190 + 5 x 12 = 820 um by 2 x 76 +
-                                                           26 = 178 um
+                                                           28 = 180 um
 =========================================================  =====================================
 
 The west and east channels exist because only M7 is free to the top over a
@@ -579,7 +579,10 @@ total                                                                    about 4
 M2 serves mostly the spine's own cells, so the long wires go on M4 (48 nm
 pitch) and M6 (64 nm pitch), which give 36.5 tracks per um of height. Taking
 half of them for the long wires leaves the rest for local routing and power,
-and 450 wires then need 25 um. We use 26 um.
+and 450 wires then need 25 um. We first used 26 um. The nets between the
+pass-through fence's flops and the cells outside it cross the same spine at
+the fence's west edge, and global routing overflowed there by one to four
+tracks a gcell, so the spine is 28 um.
 
 The middle channel carries the pass-through, 274 wires each side of the spine,
 on M3, M5 and M7. Its 12 um hold 770 tracks on those layers, so it is about

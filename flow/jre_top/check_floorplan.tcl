@@ -14,7 +14,7 @@ proc verdict { ok item detail } {
 
 # The specification's values, in um
 set channel_limit 12.0
-set spine_planned 26.0
+set spine_planned 28.0
 set spine_tolerance 1.0
 # Rows kept clear of the die edge, not a channel
 set edge_margin_limit 1.0

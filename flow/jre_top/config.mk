@@ -42,9 +42,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(JRE_BANK_VIEWS)/jre_bank_fast.lib
 # 12 um run between the columns and along the west and east edges, where
 # only M7 crosses a bank. The spine carries about 450 horizontal wires on M4
 # (48 nm pitch) and M6 (64 nm), 36.5 tracks per um, half of them for the
-# long wires: 450 / 18.2 = 24.7 um, taken as 26 um.
+# long wires: 450 / 18.2 = 24.7 um. At 26 um, global routing overflowed by
+# one to four tracks a gcell along the pass-through fence's west edge, where
+# the nets between the fence's flops and their inverters, hold buffers and
+# port buffers outside it cross the through traffic; 28 um routed with none
+# (runs record of the top's second sign-off run).
 export JRE_CHANNEL_UM = 12
-export JRE_SPINE_UM = 26
+export JRE_SPINE_UM = 28
 
 # Two rows along the north and south die edges stay outside the core. A
 # rail on the die edge loses its vias, and pdngen also drops the via stacks

@@ -49,8 +49,21 @@ pass-through's inverters and buffers into the fence; the committed flow
 keeps them outside. The constraints' clk_pt crossings now have a bound
 (`signoff run --only constrained` on the first routed top passed with one
 clk_pt period; the committed bound of one shift period was checked by the
-early run of make ci), so that pending row is gone. No top of this pass has been routed in detail or
-signed off, so every top figure below is still the first routed top's.
+early run of make ci), so that pending row is gone.
+
+`make signoff` was then run on that flow (runs/2026-12-25_top_signoff_second.rst).
+Its bank part rebuilt the bank's clock tree stage byte for byte, and the
+bank's whole sign-off run inside it gave `SIGNOFF PASS jre_bank` again. Its
+top part stopped at detailed routing on a guide above M7 (DRT-0155), now
+lowered by the flow. The top's detailed router was then run again and
+stopped by us after 18 of its 30 passes, at 56 to 274 violations, because
+global routing had shown the same overflow at the fence's west edge as
+before, and three floorplan trials had found its fix: a spine of 28 um in
+place of 26 routed globally with no overflow (three threads). The spine is
+now 28 um in the committed flow, whose global route on twelve threads is
+in the table below. No top of this pass has been routed in detail or
+signed off, so every other top figure below is still the first routed
+top's.
 
 Each figure names the run that gave it. The testbench figures are from the
 bank's sign-off run, which runs the bench on the RTL and on the bank's
@@ -71,7 +84,7 @@ netlist inside the top's RTL.
 | bank clock insertion, SRAM clock against its flops | the project's clock tree check | 296 ps insertion (limit 250), SRAMs up to 55 ps after the flops (limit 50) | `make check-clock-tree` on the routed bank before the ECO |
 | top placement, slow corner, ideal clocks | within about 5 % of the period | +57.1 ps, TNS 0, 22,253 top cells | runs/2026-12-24_top_place_third.rst |
 | top clock tree | the project's clock tree check | clk_core insertion 794.0 ps (limit 500), skew 475.1 ps (limit 125), clk_ctl registers 351.6 ps before clk_core's (miss) | `make check-clock-tree` on the routed top, runs/2026-12-24_top_signoff.rst |
-| top global route | no overflow | 67 overflowed gcells where the spine crosses the pass-through fence (miss), the 128 bank scan nets left to the detailed router; the committed flow (second pass, pass 7): 50 in 35 gcells at the same column (miss) | runs/2026-12-24_top_route.rst, runs/2026-12-24_top_second_pass.rst |
+| top global route | no overflow | 67 overflowed gcells where the spine crosses the pass-through fence (miss), the 128 bank scan nets left to the detailed router; the second pass (pass 7): 50 in 35 gcells at the same column; the committed flow, spine 28 um: 0 (met at global route, not yet routed in detail) | runs/2026-12-24_top_route.rst, runs/2026-12-24_top_second_pass.rst, runs/2026-12-25_top_signoff_second.rst |
 | top detailed route | no violation | 44 after 30 passes, all at the fence's west edge beside u_bank1 and u_bank5 (miss) | runs/2026-12-24_top_signoff.rst |
 | top setup and hold, both modes, slow, typical and fast | met | setup +22.1 ps; hold -37.0 ps on 174 endpoints at the fast corner (miss) | top sign-off run at 7adb84e |
 | withdrawn fakeram_256x128 | none at any level | none | make ci |
@@ -227,7 +240,15 @@ Open:
   so the fix is still open (runs/2026-12-24_top_second_pass.rst). The
   committed flow's global route (pass 7, with the second pass's clock,
   port, constraint and grid changes) overflows in 35 gcells at that same
-  column, with setup +22.6 ps and hold +19.5 ps after the tree.
+  column, with setup +22.6 ps and hold +19.5 ps after the tree, and its
+  detailed router, stopped after 18 passes, was at 56 to 274 violations.
+  Three trials then showed that the fence's crossings need more spine
+  height, not other cell places or strap positions: with the spine at
+  28 um (the committed flow) global routing has no overflow, with setup
+  +15.1 ps and hold +19.9 ps after the tree
+  (runs/2026-12-25_top_signoff_second.rst). Its detailed routing, ECO
+  stage, GDS, whole sign-off run and own checks are the next runs; the
+  database after global routing is kept in the build cache.
 - The top's hold: -37.0 ps on 174 endpoints at the fast corner, at u_csr's
   clk_ctl to clk_core crossing, whose clk_ctl registers are clocked about
   350 ps before the clk_core ones; and the clk_core tree's insertion
