@@ -164,9 +164,8 @@ bank and on the synthesized top, the withdrawn-shape check and its bad
 cases, the reference model's tests, the unit benches and the spoiled-RTL
 case of the testbench (`make bench-bad`). `make help` lists every target.
 `make model` runs the Murphi models (outside CI). A clean clone of commit
-f4d1eb8 ran `.ci/run` with an empty HOME in 22 minutes 12 seconds, beside
-a top flow run on twelve threads (f967073, with nothing else running: 21
-minutes 8 seconds).
+a63e24e ran `.ci/run` with an empty HOME in 19 minutes 14 seconds, with
+nothing else running.
 
 `make signoff` rebuilds both levels from the committed files to GDS (the
 bank, its port-buffer ECO, its views one corner a session, the top on
