@@ -382,9 +382,14 @@ too.
 
 With ``test_mode`` high every clock gate is open, so every gated register
 (a coalescing-buffer entry, the counter snapshot) loads at every edge of its
-clock. The replay function is then not defined. Only the reset bypass and
-the pass-through stages are specified in that mode, and the testbench run
-``test_mode`` checks both at the ports.
+clock. The replay function is then not defined. Only the reset bypass, the
+pass-through stages and that load are specified in that mode, and the
+testbench run ``test_mode`` checks all three at the ports. The load is seen
+through the coalescing buffer. At most 12 of a bank's 16 held lines fit in
+the eviction chain (the buffer's output register, the merge stages and the
+master), so with the DRAM stalled the last four lines allocated are still in
+buffer entries. A few edges of test mode replace them with the eviction bus,
+and the line allocated second to last must then never reach the DRAM.
 
 ============  ======  ==========================================================================
 level         chains  ports
@@ -699,6 +704,12 @@ transfer from before a reset arrives after it.
      - a 508-record page on 127 lines of bank 0 with the cache full, followed
        by pages with no bank-0 records
      - no boundary overflow, table image (DR-8)
+   * - ``test_mode``
+     - each reset alone in test mode, then in every bank a flush against a
+       stalled DRAM with sixteen windows of test mode, one for each buffer
+       entry
+     - reset bypass and pass-through release (DR-14), the buffer's load at
+       every edge, lines allocated after the windows written as sent
 
 Bench figures
 """""""""""""

@@ -51,6 +51,9 @@ module jre_dram_model
   int error_countdown_snapshot = -1;
   logic [1:0] error_resp = RESP_SLVERR;
   logic [39:0] table_base = 40'd0;
+  int aw_budget = -1;                 // handshakes left before AWREADY stays low, -1 for no limit
+  int w_budget = -1;
+  bit hold_rules = 1'b1;              // AW and W must hold until ready
 
   // MEMORY AND COUNTS
   logic [127:0] line_data [longint unsigned];
@@ -216,10 +219,12 @@ module jre_dram_model
       cycles_out_of_reset++;
 
       // Channel rules
-      if (aw_stalled && (!m_axi_awvalid || m_axi_awid != aw_stalled_id || m_axi_awaddr != aw_stalled_address)) begin
+      if (hold_rules && aw_stalled &&
+          (!m_axi_awvalid || m_axi_awid != aw_stalled_id || m_axi_awaddr != aw_stalled_address)) begin
         fault("AW changed or fell before AWREADY");
       end
-      if (w_stalled && (!m_axi_wvalid || m_axi_wdata != w_stalled_data || m_axi_wstrb != w_stalled_strobe)) begin
+      if (hold_rules && w_stalled &&
+          (!m_axi_wvalid || m_axi_wdata != w_stalled_data || m_axi_wstrb != w_stalled_strobe)) begin
         fault("W changed or fell before WREADY");
       end
       if (m_axi_wvalid && w_handshakes >= aw_handshakes + (m_axi_awvalid ? 1 : 0)) begin
@@ -250,6 +255,9 @@ module jre_dram_model
         aw_queue.push_back('{id: m_axi_awid, address: m_axi_awaddr, cycle: cycle});
         aw_handshakes++;
         responses_due++;
+        if (aw_budget > 0) begin
+          aw_budget--;
+        end
         if (m_axi_awid == SNAPSHOT_ID) begin
           snapshot_aw_count++;
           snapshot_outstanding++;
@@ -271,6 +279,9 @@ module jre_dram_model
         end
         w_queue.push_back('{data: m_axi_wdata, strobe: m_axi_wstrb, cycle: cycle});
         w_handshakes++;
+        if (w_budget > 0) begin
+          w_budget--;
+        end
       end
 
       // Pair address and data
@@ -340,8 +351,8 @@ module jre_dram_model
         end
       end
 
-      m_axi_awready <= chance(awready_percent);
-      m_axi_wready <= chance(wready_percent);
+      m_axi_awready <= chance(awready_percent) && aw_budget != 0;
+      m_axi_wready <= chance(wready_percent) && w_budget != 0;
     end
   end
 

@@ -836,9 +836,13 @@ module jre_tb;
     forever begin
       read_status(state, end_reason, ready);
       if (state == STATE_DONE) begin
-        // DONE promises that every write response has been collected
+        // DONE promises that every write was issued and answered
         if (u_dram.responses_due != 0) begin
           fail($sformatf("replay %0d DONE with %0d write responses still to come", replay_count, u_dram.responses_due));
+        end
+        if (m_axi_awvalid || m_axi_wvalid) begin
+          fail($sformatf("replay %0d DONE with a write still offered (AWVALID %0d, WVALID %0d)", replay_count,
+                         m_axi_awvalid, m_axi_wvalid));
         end
         done = 1'b1;
         return;
@@ -2105,7 +2109,7 @@ module jre_tb;
 
   task automatic run_test_mode();
     int released;
-    watchdog_ns = 100000.0;
+    watchdog_ns = 300000.0;
 
     // Functional release for comparison: the synchronizers hold each domain
     assert_all_resets();
@@ -2177,6 +2181,145 @@ module jre_tb;
     send_bad_page("seq_skip");
     begin_replay(1'b1);
     run_replay(60000);
+
+    // Buffer entries of every bank
+    for (int bank = 0; bank < 8; bank++) begin
+      check_buffer_in_test_mode(bank);
+    end
+  endtask
+
+  // BUFFER ENTRIES IN TEST MODE
+  // One bank's flush runs against a stalled DRAM until the eviction chain and
+  // every buffer entry are full. Each window of test mode then loads every
+  // waiting entry from the eviction bus, so the line allocated second to last
+  // before the window must never reach the DRAM. At most 12 of the 16 held
+  // lines fit in the chain, so that line is always still in its entry.
+  // Seventeen writes between windows move it on by one entry, and sixteen
+  // windows cover them all.
+  localparam int WINDOWS = 16;
+  localparam int WINDOW_STEP = 17;
+  localparam int BUFFER_ENTRIES = 16;
+
+  // The master's output register reloads in test mode as well, so AW and W
+  // may change under the stall and the DRAM model's hold rules are lifted.
+  task automatic test_mode_window();
+    u_dram.hold_rules = 1'b0;
+    @(posedge clk_core);
+    #(period_ns * 0.25);
+    test_mode = 1'b1;
+    wait_core(4);
+    #(period_ns * 0.25);
+    test_mode = 1'b0;
+    wait_core(2);
+    u_dram.hold_rules = 1'b1;
+  endtask
+
+  task automatic check_buffer_in_test_mode(int bank);
+    jre_page page;
+    logic [29:0] lines [$];
+    logic [31:0] values [$];
+    int entries [$];
+    int total;
+    int last_window;
+    int state;
+    int end_reason;
+    bit ready;
+    bit done;
+    counters_t counters;
+    longint unsigned begin_cycle;
+    last_window = BUFFER_ENTRIES + WINDOW_STEP * (WINDOWS - 1);
+
+    // Two lines in each set from 0 on, so the flush evicts them in page order
+    new_context(1);
+    send_snapshot();
+    page = journal_page();
+    for (int set = 0; lines.size() < last_window + 24; set++) begin
+      for (int way = 0; way < 2; way++) begin
+        logic [29:0] line;
+        line = 30'(random32());
+        line[29] = 1'b1;
+        line[13:11] = 3'(way);
+        line[10:3] = 8'(set);
+        line[2:0] = 3'(bank) ^ line[13:11];
+        lines.push_back(line);
+        entries.push_back(int'(random_below(4)));
+        values.push_back(random32());
+        page.add_record({line, 2'(entries[$])}, values[$]);
+      end
+    end
+    total = lines.size();
+    send_page(page);
+    send_bad_page("seq_repeat");
+
+    // Only the snapshot's writes pass before the stall
+    u_dram.aw_budget = SNAP_ENTRIES / 4;
+    u_dram.w_budget = SNAP_ENTRIES / 4;
+    begin_replay(1'b0);
+    begin_cycle = core_cycle;
+    while (!(m_axi_awvalid && m_axi_awid == 4'(bank)) && core_cycle - begin_cycle < 20000) begin
+      @(posedge clk_core);
+    end
+    if (!m_axi_awvalid) begin
+      fail($sformatf("bank %0d offered no eviction within 20000 cycles", bank));
+    end
+    wait_core(400);
+
+    for (int window = 0; window < WINDOWS; window++) begin
+      test_mode_window();
+      if (window == WINDOWS - 1) begin
+        break;
+      end
+      u_dram.aw_budget = WINDOW_STEP;
+      u_dram.w_budget = WINDOW_STEP;
+      begin_cycle = core_cycle;
+      while (u_dram.bank_b_count < WINDOW_STEP * (window + 1) && core_cycle - begin_cycle < 5000) begin
+        @(posedge clk_core);
+      end
+      wait_core(150);
+    end
+    u_dram.aw_budget = -1;
+    u_dram.w_budget = -1;
+
+    wait_done(20000, done);
+    u_source.flush();
+    if (!done) begin
+      return;
+    end
+    read_status(state, end_reason, ready);
+    if (end_reason != END_STALE) begin
+      fail($sformatf("END_REASON %0d after the test-mode windows of bank %0d, expected %0d", end_reason, bank,
+                     END_STALE));
+    end
+    read_counters(counters);
+    if (u_dram.bank_aw_count != total || counters.evictions != total) begin
+      fail($sformatf("bank %0d evicted %0d lines (CNT_EVICTIONS %0d), expected %0d", bank, u_dram.bank_aw_count,
+                     counters.evictions, total));
+    end
+
+    // Lines that waited through a window are lost
+    for (int window = 0; window < WINDOWS; window++) begin
+      int index;
+      longint unsigned line;
+      index = BUFFER_ENTRIES + WINDOW_STEP * window - 2;
+      line = longint'(table_base[39:4]) + longint'(lines[index]);
+      if (u_dram.line_written.exists(line)) begin
+        fail($sformatf("line %h of bank %0d waited in the buffer through test mode and still reached the DRAM",
+                       lines[index], bank));
+      end
+    end
+
+    // Lines allocated after the last window are written as sent
+    for (int index = last_window; index < total; index++) begin
+      longint unsigned line;
+      line = longint'(table_base[39:4]) + longint'(lines[index]);
+      if (!u_dram.line_written.exists(line) || u_dram.line_written[line][4*entries[index] +: 4] != 4'hF ||
+          u_dram.line_data[line][32*entries[index] +: 32] != values[index]) begin
+        fail($sformatf("line %h of bank %0d, allocated after test mode, did not reach the DRAM as sent", lines[index],
+                       bank));
+      end
+    end
+    note($sformatf("bank %0d: %0d test-mode windows over a full buffer, %0d lines evicted", bank, WINDOWS,
+                   u_dram.bank_aw_count));
   endtask
 
   // MAIN

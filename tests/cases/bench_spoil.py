@@ -20,6 +20,11 @@ EDITS = [
      "assign rst_out_n[i] = test_mode ? rst_in_n : copy_n;",
      "assign rst_out_n[i] = copy_n;"),
 
+    # Coalescing-buffer entries closed in test mode
+    ("rtl/jre_coalesce_buf.sv",
+     ".test_enable (test_mode),",
+     ".test_enable (1'b0),"),
+
     # Event counters cleared by a control reset
     ("rtl/jre_csr.sv",
      "    if (!core_rst_n || clear) begin\n      cnt_records <= '0;",
@@ -31,6 +36,7 @@ RUNS = [
         "m_axi_bready 0 just after rst_core_n released with test_mode 1",
         "AXI4-Lite readies 000 just after rst_ctl_n released with test_mode 1",
         "pts_valid 0, expected 1 two cycles after ptn_valid",
+        "waited in the buffer through test mode and still reached the DRAM",
     ]),
     ("+test=reset_alone +seed=8", [
         "after a control reset, previous snapshot",

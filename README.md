@@ -88,8 +88,8 @@ netlist inside the top's RTL.
 | top detailed route | no violation | 44 after 30 passes, all at the fence's west edge beside u_bank1 and u_bank5 (miss) | runs/2026-12-24_top_signoff.rst |
 | top setup and hold, both modes, slow, typical and fast | met | setup +22.1 ps; hold -37.0 ps on 174 endpoints at the fast corner (miss) | top sign-off run at 7adb84e |
 | withdrawn fakeram_256x128 | none at any level | none | make ci |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | runs/2026-12-24_bench_test_mode.rst |
-| coverage | 90 % of lines and branches | 99.78 % of lines, 99.53 % of branches | runs/2026-12-24_bench_test_mode.rst, and in CI |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | runs/2026-12-25_mutant_tests.rst |
+| coverage | 90 % of lines and branches | 99.78 % of lines, 99.53 % of branches | runs/2026-12-25_mutant_tests.rst, and in CI |
 | SLVT share | at most 28 % | bank 3.4 % (routed ECO database), top 2.2 % (routed ECO database) | `make check-slvt` |
 | top static IR drop, summed drop | 1.5 %, 2.5 % summed | top 4.99 % VDD, 2.18 % VSS (miss); summed 5.71 % VDD, 2.85 % VSS (miss) | top sign-off run at 7adb84e; `make check-ir-sum` |
 | top power at the workload | reported | 254.89 mW, the banks' SRAMs at the specification's 1.5 mW each (estimate) | top sign-off run at 7adb84e |
@@ -206,7 +206,7 @@ Closed:
   top, with a local copy of the synchronized core reset for each unit
   (`jre_reset_tree`). The reference model and the unit benches pass.
 - The testbench: eleven runs, all passing, with the three figures inside
-  their bounds; mutants 27 of 30 and coverage 99.78 % / 99.53 %, in CI.
+  their bounds; mutants 28 of 30 and coverage 99.78 % / 99.53 %, in CI.
 - `jre_bank` routed to GDS with no routing violation and signed off
   (`SIGNOFF PASS`), with the port-buffer ECO as a scripted stage.
 - The top's routing to GDS: the bank scan nets run straight over their
@@ -276,9 +276,10 @@ Open:
   clock insertion and SRAM clock lateness miss the project's clock tree
   check (signoff/pending). Both follow from about 7,900 hold buffers, most
   at the SRAM inputs and at the inputs of late flops.
-- Mutant survivors 14, 18, 20 and 95 (runs/2026-12-24_bench_test_mode.rst):
-  each is out of reach of the ports, for the reason given there; no test
-  kills them.
+- Mutant survivors 18, 20 and 95 (runs/2026-12-25_mutant_tests.rst): each
+  is out of reach of the ports with stimulus that the specification allows,
+  for the reason given there. Survivor 14 is caught by the `test_mode` run's
+  windows over the coalescing buffers.
 - The top's flow now runs on twelve threads throughout (`TOP_NUM_CORES` in
   `mk/flow_top.mk`); the first routed top ran its stages before the
   detailed router on four.
