@@ -7,14 +7,14 @@ LVT, RVT and SLVT at the slow corner, no DFFHQx4, clock gates mapped to ICG).
 Each run synthesizes a copy of the RTL whose default is changed, because the
 top instantiates the bank without overrides.
 
-=================  ===============  =====  ==========  ============  ====
-COALESCE_ENTRIES   standard cells   flops  clock gates  area (um2)   SLVT
-=================  ===============  =====  ==========  ============  ====
-4                  6,644            1,599  4           919           14.1 %
-8                  8,608            2,251  8           1,220         10.9 %
-12                 11,128           2,901  12          1,568         10.8 %
-16                 12,924           3,551  16          1,846         7.8 %
-=================  ===============  =====  ==========  ============  ====
+=================  ===============  =====  ===========  ============  ======
+COALESCE_ENTRIES   standard cells   flops  clock gates  area (um2)    SLVT
+=================  ===============  =====  ===========  ============  ======
+4                  6,644            1,599  4            919           14.1 %
+8                  8,608            2,251  8            1,220         10.9 %
+12                 11,128           2,901  12           1,568         10.8 %
+16                 12,924           3,551  16           1,846         7.8 %
+=================  ===============  =====  ===========  ============  ======
 
 The plan estimated about 20,000 cells for the bank with 8 entries (2,600
 scan flops at 0.36 um2 and the rest small gates). The RTL gives 8,608, so

@@ -32,7 +32,7 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-24  jre_top, pass 5        global route     +1.4 cts              +19.8     1,124            757 in the fence            top second layout pass
 2026-12-24  jre_top, pass 6        global route     +30.6 cts             +19.8     1,324            29.1 um fence               top second layout pass
 2026-12-24  jre_top (f4d1eb8)      global route     +22.6 cts             +19.5     50               9,427 hold buffers          top second layout pass
-2026-12-25  jre_top (9b1c5e5)      detailed route   +22.6 cts             +19.5     50        274   stopped in pass 19          top second sign-off run
+2026-12-25  jre_top (9b1c5e5)      detailed route   +22.6 cts             +19.5     50        274    stopped in pass 19          top second sign-off run
 2026-12-25  jre_top, spine 28 um   global route     +15.1 cts             +19.9     0                 9,295 hold buffers          top second sign-off run
 2026-12-25  jre_top, testbench     function checks                                                   mutants 28 of 30, 19 of 20  mutant tests
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================
