@@ -118,6 +118,39 @@ still overflowed at the fence, so hold and slew were last repaired on
 placement's estimate. With the 28 um spine global routing has no overflow,
 and that reason is gone.
 
+Flow changes for the next pass
+------------------------------
+
+The fixes went into a copy of the checkout and were judged at global
+routing, on three threads, from the committed synthesis:
+
+- the repair after global routing runs again (``SKIP_INCREMENTAL_REPAIR``
+  = 0), and ``grt_layers.tcl`` leaves the incremental passes to the flow's
+  router when it does;
+- the flow's corners are slow, fast and typical, with the bank's typical
+  view;
+- 60 ps more hold uncertainty from clk_ctl to clk_core in the flow's
+  constraints only (sign-off keeps 10 ps);
+- ``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20 %, and
+  ``-distance_between_buffers 50`` for the tree builder.
+
+With the first four but the repair still skipped, the clock tree stage
+gave setup +12.0 ps and hold +19.8 ps with 9,905 hold buffers (9,295 in the
+routed pass), and global routing had no overflow. With the repair after
+global routing, that stage found on global routing's parasitics::
+
+    [INFO RSZ-0034] Found 25 slew violations.
+    [INFO RSZ-0038] Inserted 23 buffers in 20 nets.
+    [INFO RSZ-0094] Found 5 endpoints with setup violations.
+    [INFO RSZ-0046] Found 1024 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 165 hold buffers.
+
+It ended with setup +3.5 ps (from -21.5 ps, by four resizes) and hold
++20.0 ps at the margin, no overflow after its incremental passes, in
+17.5 min. These changes are committed as the next pass's flow. Its
+detailed routing, clock tree slew and sign-off have not been run, so none
+of the figures above come from it.
+
 Own checks
 ----------
 

@@ -19,3 +19,9 @@ set core [at_mean_arrival clk_core]
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# The routed top's clk_ctl registers were clocked 133 ps before clk_core's
+# at the fast corner, and u_csr's clk_ctl to clk_core paths missed hold by up
+# to 34.6 ps where the flow had estimated them 20 ps clear. The crossing gets
+# 60 ps more hold margin than the clocks' own.
+set_clock_uncertainty -hold 70 -from [get_clocks clk_ctl] -to [get_clocks clk_core]

@@ -33,9 +33,13 @@ export ADDITIONAL_LIBS = $(JRE_BANK_VIEWS)/jre_bank_slow.lib
 
 # CORNERS
 export CORNER = WC
-export CORNERS = slow fast
+# The routed top missed hold only at the typical corner on two scan links
+# between eviction merge stages, so repair sees that corner too once the
+# bank has a typical view.
+export CORNERS = slow fast $(if $(wildcard $(JRE_BANK_VIEWS)/jre_bank_typical.lib),typical)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(JRE_BANK_VIEWS)/jre_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(JRE_BANK_VIEWS)/jre_bank_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(JRE_BANK_VIEWS)/jre_bank_typical.lib
 
 # FLOORPLAN
 # The die is derived from the bank's LEF in die.tcl. Channels of at most

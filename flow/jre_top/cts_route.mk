@@ -15,8 +15,15 @@ export JRE_CTL_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export JRE_MACRO_CLOCK_PINS = jre_bank/clk_core
 export JRE_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+# The routed top had a 114 um branch of a column's tree on one BUFx24, with
+# 141 ps slew at its flops at the typical corner against sign-off's 60 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 50
 export HOLD_SLACK_MARGIN = 20
+# Repair leaves a fifth of each slew and capacitance limit for the routed
+# wires: scan enable nets of 44 flops, repaired on placement's estimate,
+# routed to 0.36 ns slew against 0.32 ns.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # GDS

@@ -37,11 +37,11 @@ puts "jre grt: 128 bank scan nets left to the detailed router"
 # recovery) take no arguments from GLOBAL_ROUTE_ARGS and stop on any
 # congestion left (GRT-0232, GRT-0116), even with no net changed; allowed,
 # the pass left no routes for the parasitic estimate after it (EST-0005).
-# The top skips the repair after global routing and recovers no power
-# (route.mk), so nothing changes between the start and the end of a pass:
-# the wrapper below turns the passes into nothing, and fails if a cell was
-# added or removed in between.
-if { [info commands jre_global_route_stock] eq "" } {
+# When the repair after global routing is skipped (SKIP_INCREMENTAL_REPAIR),
+# nothing changes between the start and the end of a pass: the wrapper
+# below then turns the passes into nothing, and fails if a cell was added or
+# removed in between.
+if { $::env(SKIP_INCREMENTAL_REPAIR) && [info commands jre_global_route_stock] eq "" } {
   rename global_route jre_global_route_stock
   proc global_route { args } {
     set insts [llength [[ord::get_db_block] getInsts]]

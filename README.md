@@ -50,7 +50,10 @@ pass-through fence, so hold and slew were last repaired on placement's
 estimate. They are hold at the fast corner (-34.6 ps, u_csr's clk_ctl to
 clk_core crossing and two scan links), hold at the typical corner
 (-7.7 ps on two scan links), one clock branch at 141 ps slew, and scan
-enable nets at 0.359 ns slew.
+enable nets at 0.359 ns slew. The committed top flow now runs that
+repair, with four smaller fixes, judged so far at global routing only, so
+`make signoff` at the current commit builds a top that differs from the
+one whose figures are below (those are from commit e2efbe8's flow).
 
 Each figure names the run that gave it. The testbench figures are from the
 bank's sign-off run, which runs the bench on the RTL and on the bank's
@@ -237,7 +240,11 @@ Open:
   saw with placement's wire estimate. The flow skips its repair after
   global routing, which was set while global routing still overflowed;
   with no overflow that repair, a typical corner in the flow's views, a
-  crossing hold margin and a slew margin are the next pass's changes.
+  crossing hold margin, a slew margin and a bound on clock branch length
+  are now committed as the next pass's flow. They were judged at global
+  routing only (hold +20.0 ps and setup +3.5 ps on global routing's
+  parasitics, no overflow); the next pass's detailed routing and sign-off
+  are not yet run.
 - The top's clock tree check: clk_core insertion 675.4 ps (limit 500) and
   skew 192.7 ps slow, 150.2 ps fast (limit 125), from u_csr's registers to
   the banks' SRAMs.
