@@ -89,8 +89,22 @@ with a static drop of 0.76 % on VDD and 0.80 % on VSS. The first routed top
 had 4.99 % and 2.18 %: the second layout pass's grid changes (no cells on
 the spine's two edge rows against the banks, and the bank's supply pins in
 short pieces in its abstract) are in this flow, and the drop is now within
-the 1.5 % of the specification. A whole ``make signoff-top`` was started
-again after this record's pending rows were written.
+the 1.5 % of the specification.
+
+With the pending rows rewritten (commit fef323f) and the bank's report in
+place, ``make signoff-top`` was run whole again on the same database, in
+54 min::
+
+    OPEN  slack        32 of 36 items passed, 434 s
+    PASS  power        5 of 5 items passed, 645 s
+    PASS  lvs          7 of 7 items passed, 819 s
+    PASS  ir           2 of 2 items passed, 980 s
+    PASS  drc          3 of 3 items passed, 3266 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN jre_top (not signed off): 25 passed; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures (runs/signoff.csv) are those above: setup +27.0 ps, hold
+-34.6 ps, power 254.85 mW, drop 0.76 % and 0.80 %.
 
 What is still missed
 --------------------

@@ -35,5 +35,5 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-25  jre_top (9b1c5e5)      detailed route   +22.6 cts             +19.5     50        274    stopped in pass 19          top second sign-off run
 2026-12-25  jre_top, spine 28 um   global route     +15.1 cts             +19.9     0                 9,295 hold buffers          top second sign-off run
 2026-12-25  jre_top, testbench     function checks                                                   mutants 28 of 30, 19 of 20  mutant tests
-2026-12-25  jre_top (e2efbe8)      sign-off run     +27.0       0         -34.6     0         2      32,607 cells, failed        top third pass and its sign-off
+2026-12-25  jre_top (e2efbe8)      sign-off run     +27.0       0         -34.6     0         2      32,607 cells, OPEN          top third pass and its sign-off
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================

@@ -32,17 +32,16 @@ at e26b69f). Its figures are in runs/signoff.csv.
 `jre_top` is routed on the routed bank's views with a 28 um spine: global
 routing without overflow, 2 router violations left after 30 passes, its
 GDS with the eight banks merged, and the timing ECO stage (nothing to
-swap). Its whole `signoff run` gave `SIGNOFF FAIL jre_top`: 21 checks
-passed, and routing, slack, clocks and electrical missed, each listed in
-signoff/pending. The run's failed `lvs`, `ir` and `drc` were only the old
-pending rows, which had nothing left to list: the trace has no short, DRC
-finds nothing beyond a stock block's rules, and the static drop is 0.76 %
-on VDD and 0.80 % on VSS. Its failed `levels`, and a power figure without
-the banks, came from a second bank run that emptied the bank's sign-off
-folder while the top's run started; `signoff run --only power,ir,levels`
-after it passed `levels` and gave 254.85 mW with the drop above. A whole
-`make signoff-top` with the new pending rows is the next record. So the
-design as a whole is **not signed off**.
+swap). Its whole `signoff run` (`make signoff-top` on that database, after
+the one inside `make signoff`) gives `SIGNOFF OPEN jre_top: 25 passed;
+open: routing, slack, clocks, electrical`, each open item listed in
+signoff/pending with its figure and cause. DRC, LVS (traced), IR drop,
+power, levels, gate-level bench, equivalence, crossings and constraints
+pass. The run inside `make signoff` had failed `lvs`, `ir` and `drc` only
+on old pending rows with nothing left to list, and `levels` and its power
+figure because a second bank run had emptied the bank's sign-off folder as
+it started (runs/2026-12-25_top_signoff_third.rst). So the design as a
+whole is **not signed off**.
 
 The top's misses have one cause in the flow: the repair after global
 routing was skipped while global routing still overflowed at the
@@ -65,7 +64,7 @@ netlist inside the top's RTL.
 | sequential journal throughput | at least 1975 records per kcycle | 1980 | bench `workload`, same run |
 | uniform-random throughput | at least 500 records per kcycle | 794 | bench `random`, same run |
 | bank cells at synthesis | about 20,000 (ceiling 40,000) | 12,924 with `COALESCE_ENTRIES` = 16 | runs/2026-12-23_coalesce_sizing.rst |
-| top cells at synthesis, banks as black boxes | about 17,000 (ceiling 34,000) | 20,249 | top sign-off run at e2efbe8 |
+| top cells at synthesis, banks as black boxes | about 17,000 (ceiling 34,000) | 20,249 | top sign-off run on the e2efbe8 database |
 | bank setup and hold, both modes, slow, typical and fast | met | setup +110.7 ps, hold +12.2 ps | bank sign-off run |
 | bank power at the workload | reported | 30.29 mW, 26.6 mW of it the SRAMs' 1.5 mW each (estimate) | bank sign-off run |
 | bank static IR drop | at most 1.0 % | 0.72 % (5.07 mV), estimate on the SRAMs' given power | bank sign-off run |
@@ -76,13 +75,13 @@ netlist inside the top's RTL.
 | top clock tree | the project's clock tree check | clk_core insertion 675.4 ps (limit 500), skew 192.7 ps slow and 150.2 ps fast (limit 125) (miss); clk_ctl, clk_pt and the banks' clock pins within their limits | `make check-clock-tree` in make signoff |
 | top global route | no overflow | 0 | make signoff, runs/2026-12-25_top_signoff_second.rst |
 | top detailed route | no violation | 2 M3 spacing violations of scan enable nets against VSS after 30 passes (miss) | make signoff, runs/2026-12-25_top_signoff_third.rst |
-| top DRC and LVS | pass | pass (DRC on 312 of 1,558 windows; LVS by tracing metal to pins) | top sign-off run at e2efbe8 |
-| top setup and hold, both modes, slow, typical and fast | met | setup +27.0 ps; hold -34.6 ps on 69 endpoints at the fast corner, -7.7 ps on 2 at the typical (miss) | top sign-off run at e2efbe8 |
+| top DRC and LVS | pass | pass (DRC on the windows that the deck draws; LVS by tracing metal to pins) | top sign-off run on the e2efbe8 database |
+| top setup and hold, both modes, slow, typical and fast | met | setup +27.0 ps; hold -34.6 ps on 69 endpoints at the fast corner, -7.7 ps on 2 at the typical (miss) | top sign-off run on the e2efbe8 database |
 | withdrawn fakeram_256x128 | none at any level | none | `make check-withdrawn` in make signoff, make ci |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | top sign-off run at e2efbe8, runs/2026-12-25_mutant_tests.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | top sign-off run on the e2efbe8 database, runs/2026-12-25_mutant_tests.rst |
 | coverage | 90 % of lines and branches | 99.78 % of lines, 99.53 % of branches | runs/2026-12-25_mutant_tests.rst, and in CI |
 | SLVT share | at most 28 % | bank 3.4 %, top 2.2 % (routed ECO databases) | `make check-slvt` in make signoff |
-| top static IR drop, summed drop | 1.5 %, 2.5 % summed | top 0.76 % VDD, 0.80 % VSS; summed 1.48 % VDD, 1.47 % VSS | `--only power,ir,levels` after the top sign-off run; `make check-ir-sum` on it |
+| top static IR drop, summed drop | 1.5 %, 2.5 % summed | top 0.76 % VDD, 0.80 % VSS; summed 1.48 % VDD, 1.47 % VSS | top sign-off run on the e2efbe8 database; `make check-ir-sum` on the same figures |
 | top power at the workload | reported | 254.85 mW, the banks' SRAMs at the specification's 1.5 mW each (estimate) | the same run |
 
 Timing through an SRAM, and the SRAMs' power and drop, rest on the
@@ -156,8 +155,8 @@ bank and on the synthesized top, the withdrawn-shape check and its bad
 cases, the reference model's tests, the unit benches and the spoiled-RTL
 case of the testbench (`make bench-bad`). `make help` lists every target.
 `make model` runs the Murphi models (outside CI). A clean clone of commit
-a63e24e ran `.ci/run` with an empty HOME in 19 minutes 14 seconds, with
-nothing else running.
+fef323f ran `.ci/run` with an empty HOME in 15 minutes 29 seconds, beside
+a sign-off run.
 
 `make signoff` rebuilds both levels from the committed files to GDS (the
 bank, its port-buffer ECO, its views one corner a session, the top on
@@ -258,6 +257,3 @@ Open:
 - Mutant survivors 18, 20 and 95 (runs/2026-12-25_mutant_tests.rst): each
   is out of reach of the ports with stimulus that the specification allows,
   for the reason given there.
-- The whole top `signoff run` with this pending list has not ended yet;
-  the figures above are from the run inside `make signoff` and the
-  `--only power,ir,levels` run after it.
