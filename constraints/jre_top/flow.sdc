@@ -25,3 +25,13 @@ set_false_path -hold -from [get_ports scan_en]
 # to 34.6 ps where the flow had estimated them 20 ps clear. The crossing gets
 # 60 ps more hold margin than the clocks' own.
 set_clock_uncertainty -hold 70 -from [get_clocks clk_ctl] -to [get_clocks clk_core]
+
+# Flat timing across both levels counts the port budgets from the mean clock
+# arrival over the banks' registers as well, which lies later than the top's
+# own mean: 572.6 ps against 541.8 ps at the slow corner in the top's third
+# pass, where s_axis_tlast to u_ingress.snap_page met setup by 27.0 ps at the
+# top alone and missed it by 3.8 ps flat. The flow gives the clk_core inputs
+# 40 ps more input delay than their budgets, so that it repairs them for the
+# later reference too; sign-off keeps the budgets of func.sdc.
+set_input_delay {*}$core -max 540 $stream_inputs
+set_input_delay {*}$core -max 590 $master_inputs
