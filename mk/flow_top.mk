@@ -158,31 +158,58 @@ top-gds: top-route ## jre_top fill, final report and GDS with the banks merged (
 	$(TOP_SYNTH_KEEP); $(TOP_ORFS) finish
 
 # TIMING ECO
-# A scripted stage on the routed top (TOP_BANK=routed): the resizer mends
-# the setup misses of the routed layout by threshold-voltage swaps alone,
-# which keep every cell's outline and pins, so nothing is placed or routed
-# again (flow/common/eco_timing.tcl, which finds the swaps, and
-# eco_apply.tcl, which puts them on the database as read). The result is the
-# fill database of the
-# results variant eco, from which ORFS writes the final report and the GDS
-# with the banks merged.
+# Scripted stages on the routed top (TOP_BANK=routed), in the results
+# variant eco:
+#   1. a hold round: the detailed routes are extracted in a session of their
+#      own (flow/common/eco_extract.tcl), and flow/common/eco_hold.tcl
+#      repairs hold at every corner with buffers from those parasitics,
+#      legalizes only the new cells and routes again only the nets whose
+#      pins changed (incremental global route and detailed router), and
+#      fails if the router leaves a violation;
+#   2. the resizer mends the setup misses of that database by
+#      threshold-voltage swaps alone, which keep every cell's outline and
+#      pins, so nothing is placed or routed again (flow/common/eco_timing.tcl,
+#      which finds the swaps, and eco_apply.tcl, which puts them on the
+#      database as read).
+# The result is the fill database of the results variant eco, from which
+# ORFS writes the final report and the GDS with the banks merged.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jre_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/jre_top/eco
+# Hold margin of the round, in ps: the round's own extraction read the third
+# pass's worst fast-corner hold 2.2 ps better than sign-off did, so 5 ps
+# leaves about 3 ps at sign-off
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_SCRIPTS = $(addprefix flow/common/,eco_extract.tcl eco_hold.tcl eco_timing.tcl eco_apply.tcl)
 
 .PHONY: top-eco
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_WORK)/results/asap7/jre_top/final/6_final.odb flow/common/eco_timing.tcl flow/common/eco_apply.tcl
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_WORK)/results/asap7/jre_top/final/6_final.odb $(TOP_ECO_SCRIPTS)
 	@test "$(TOP_BANK)" = routed || { echo "top-eco needs TOP_BANK=routed"; exit 1; }
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	rm -f $(TOP_ECO_RESULTS)/6_*
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	JRE_ECO_IN=$(abspath $(TOP_RESULTS))/6_final.odb JRE_ECO_SDC=$(abspath $(TOP_RESULTS))/6_final.sdc \
+	JRE_ECO_SPEF=$(abspath $(TOP_ECO_RESULTS))/6_0_hold.spef \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_extract > /dev/null
+	@grep -q '^jre eco: written' $(TOP_ECO_LOGS)/6_0_extract.log \
+	  || { echo "the top's ECO extraction stopped"; tail -5 $(TOP_ECO_LOGS)/6_0_extract.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_hold.sdc
+	JRE_ECO_IN=$(abspath $(TOP_RESULTS))/6_final.odb JRE_ECO_SDC=$(abspath $(TOP_RESULTS))/6_final.sdc \
+	JRE_ECO_SPEF=$(abspath $(TOP_ECO_RESULTS))/6_0_hold.spef JRE_ECO_OUT=$(abspath $(TOP_ECO_RESULTS))/6_0_hold.odb \
+	JRE_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) JRE_ECO_SETUP_MARGIN=5 JRE_ECO_LOG=$(abspath $(TOP_ECO_LOGS))/6_0_hold.log \
+	JRE_ECO_FILL_CELLS="$$($(TOP_ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold > /dev/null \
+	  || { grep '^jre eco' $(TOP_ECO_LOGS)/6_0_hold.log; tail -5 $(TOP_ECO_LOGS)/6_0_hold.log; exit 1; }
+	@grep '^jre eco' $(TOP_ECO_LOGS)/6_0_hold.log
+	@test -f $(TOP_ECO_RESULTS)/6_0_hold.odb && grep -q '^jre eco: written' $(TOP_ECO_LOGS)/6_0_hold.log \
+	  || { echo "the top's hold round stopped before writing its database"; tail -5 $(TOP_ECO_LOGS)/6_0_hold.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	JRE_ECO_IN=$(abspath $(TOP_ECO_RESULTS))/6_0_hold.odb JRE_ECO_SDC=$(abspath $(TOP_ECO_RESULTS))/6_0_hold.sdc \
 	JRE_ECO_OUT=$(abspath $(TOP_ECO_RESULTS))/6_1_fill.odb JRE_ECO_SETUP_MARGIN=5 \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
 	@grep '^jre eco' $(TOP_ECO_LOGS)/6_0_eco.log
 	@test -f $(TOP_ECO_RESULTS)/6_1_fill.odb.swaps && grep -q '^jre eco: written' $(TOP_ECO_LOGS)/6_0_eco.log \
 	  || { echo "the top's ECO stopped before writing its swaps"; tail -5 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1; }
-	JRE_ECO_IN=$(abspath $(TOP_RESULTS))/6_final.odb JRE_ECO_OUT=$(abspath $(TOP_ECO_RESULTS))/6_1_fill.odb \
+	JRE_ECO_IN=$(abspath $(TOP_ECO_RESULTS))/6_0_hold.odb JRE_ECO_OUT=$(abspath $(TOP_ECO_RESULTS))/6_1_fill.odb \
 	  $(TOP_OPENROAD) flow/common/eco_apply.tcl > $(TOP_ECO_LOGS)/6_0_eco_apply.log 2>&1 \
 	  || { tail -5 $(TOP_ECO_LOGS)/6_0_eco_apply.log; exit 1; }
 	@grep '^jre eco' $(TOP_ECO_LOGS)/6_0_eco_apply.log

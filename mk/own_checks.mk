@@ -17,11 +17,11 @@ own_need = test -e $(1) || { echo "missing $(1)"; exit 1; }
 
 .PHONY: own-checks-bad check-slvt check-slvt-bad check-passthrough check-passthrough-bad check-clock-tree \
   check-clock-tree-bad check-ir-sum check-ir-sum-bad check-flat-timing check-flat-timing-bad \
-  check-bank-utilization check-bank-utilization-bad eco-timing-bad
+  check-bank-utilization check-bank-utilization-bad eco-timing-bad eco-hold-bad
 
 own-checks-bad: ## the bad case of every project check of the layout, each expected to fail
 	@failed=; for check in check-slvt-bad check-passthrough-bad check-clock-tree-bad check-ir-sum-bad \
-	                       check-flat-timing-bad check-bank-utilization-bad eco-timing-bad; do \
+	                       check-flat-timing-bad check-bank-utilization-bad eco-timing-bad eco-hold-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bad cases that did not fail as expected:$$failed"; exit 1; fi
@@ -255,3 +255,26 @@ eco-timing-bad: ## the timing ECO, expected to stop on a repair that changes a c
 	  || { echo "the ECO did not stop on a resized cell"; tail -5 $(OWN_ECO_BAD)/eco.log; exit 1; }
 	@grep -m1 'jre eco: .* differ in outline or pins' $(OWN_ECO_BAD)/eco.log
 	@echo "the timing ECO stopped on a resized cell as expected"
+
+# The hold round of the top's ECO (flow/common/eco_hold.tcl) fails when the
+# detailed router leaves a violation or writes no report. Its counter is run
+# on a report in the router's own format with the two M3 spacing violations
+# of the top's third pass typed in, and on a missing report; each must fail.
+eco-hold-bad: ## the hold round's router check, expected to fail on a report with violations and on none
+	mkdir -p $(OWN_ECO_BAD)
+	printf '%s\n' 'violation type: Metal Spacing' '	srcs: net:VSS net:net8961' \
+	  '	bbox = (568.5120, 104.1890) - (568.5300, 104.2030) on Layer M3' 'violation type: Metal Spacing' \
+	  '	srcs: net:VSS net:net8971' '	bbox = (746.4600, 87.9890) - (746.4780, 88.0030) on Layer M3' \
+	  > $(OWN_ECO_BAD)/hold_drc.rpt
+	rm -f $(OWN_ECO_BAD)/hold_missing.rpt
+	@for report in hold_drc.rpt hold_missing.rpt; do \
+	  printf '%s\n' 'source $(CURDIR)/flow/common/checks.tcl' \
+	    "set n [jre_drc_violations eco $(abspath $(OWN_ECO_BAD))/$$report]" \
+	    'puts "jre eco: $$n detailed routing violations"' \
+	    'if { $$n > 0 } { error "jre eco: the detailed router left $$n violations" }' > $(OWN_ECO_BAD)/hold_check.tcl; \
+	  if openroad -no_init -no_splash -exit $(OWN_ECO_BAD)/hold_check.tcl > $(OWN_ECO_BAD)/hold_$$report.log 2>&1; then \
+	    echo "the hold round's router check passed on $$report"; cat $(OWN_ECO_BAD)/hold_$$report.log; exit 1; \
+	  fi; \
+	  grep -h 'jre eco' $(OWN_ECO_BAD)/hold_$$report.log | tail -1; \
+	done
+	@echo "the hold round's router check failed on both bad reports as expected"
