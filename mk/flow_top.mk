@@ -175,10 +175,14 @@ top-gds: top-route ## jre_top fill, final report and GDS with the banks merged (
 # ORFS writes the final report and the GDS with the banks merged.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/jre_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/jre_top/eco
-# Hold margin of the round, in ps: the round's own extraction read the third
-# pass's worst fast-corner hold 2.2 ps better than sign-off did, so 5 ps
-# leaves about 3 ps at sign-off
-TOP_ECO_HOLD_MARGIN ?= 5
+# Hold margin of the round, in ps. At 5 ps (the round's extraction read the
+# third pass's worst fast-corner hold 2.2 ps better than sign-off did) the
+# fourth pass got 3 hold buffers, and the router, which starts over on every
+# net, stopped at 163 M1 and M2 spacing violations between clock root nets
+# and the rails after 64 passes (runs record of the top's fourth pass). The
+# round stays at 0 ps, where that database needs no repair, until its
+# router call routes clean.
+TOP_ECO_HOLD_MARGIN ?= 0
 TOP_ECO_SCRIPTS = $(addprefix flow/common/,eco_extract.tcl eco_hold.tcl eco_timing.tcl eco_apply.tcl)
 
 .PHONY: top-eco

@@ -88,7 +88,7 @@ if { $worst_hold >= $hold_margin } {
   write_db $eco_out
   puts "jre eco: no hold repair needed, 0 hold buffers added"
   puts "jre eco: written [file tail $eco_out]"
-  return
+  exit
 }
 
 set cells_before [llength [$block getInsts]]
