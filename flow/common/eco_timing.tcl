@@ -100,6 +100,90 @@ if { [info exists ::env(JRE_ECO_SEQUENCE)] && $::env(JRE_ECO_SEQUENCE) ne "" } {
 }
 repair_timing -setup -setup_margin $setup_margin -sequence $sequence -skip_last_gasp -verbose
 
+# HOLD BY SWAPS
+# With JRE_ECO_HOLD_MARGIN set, the hold misses left under that margin (ps)
+# at any corner are mended by swaps too: on each such path, from its
+# endpoint back, the first cell of the data path that has a slower threshold
+# voltage (SL to L, L to R) and keeps JRE_ECO_HOLD_SETUP_KEEP ps of setup
+# slack at its output gets it, one cell a path and round, for at most 20
+# rounds. The launching flop counts; macros do not, and clock cells never
+# lie on a data path. The top's ECO does not set it, so it swaps for setup
+# alone; on the bank's signed-off database, with a 25 ps margin as a trial,
+# it took the worst hold from 10.1 to 20.0 ps in 2,298 swaps and setup from
+# 96.6 to 73.6 ps (runs record of the top's fourth pass).
+proc jre_eco_slower { name } {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if { [string match "*$from" $name] } {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc jre_eco_hold_swaps { margin setup_keep } {
+  set db [ord::get_db]
+  set swapped 0
+  for { set round 0 } { $round < 20 } { incr round } {
+    set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
+    if { [llength $ends] == 0 } {
+      break
+    }
+    # The paths are read out before any swap, since a swap frees them
+    set paths {}
+    foreach end $ends {
+      set outputs {}
+      foreach point [lreverse [get_property $end points]] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] eq "output" && ![sta::Pin_is_top_level_port $pin] } {
+          lappend outputs [get_full_name $pin]
+        }
+      }
+      lappend paths $outputs
+    }
+    set count [llength $ends]
+    set ends {}
+    set changed 0
+    set done {}
+    foreach outputs $paths {
+      foreach name $outputs {
+        set pin [get_pins $name]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [$inst getMaster]
+        if { [$master isBlock] || [dict exists $done [$inst getName]] } {
+          continue
+        }
+        set slower [jre_eco_slower [$master getName]]
+        if { $slower eq "" } {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        if { $setup eq "" || $setup < $setup_keep } {
+          continue
+        }
+        set new_master [$db findMaster $slower]
+        if { $new_master eq "NULL" } {
+          continue
+        }
+        $inst swapMaster $new_master
+        dict set done [$inst getName] 1
+        incr changed
+        break
+      }
+    }
+    incr swapped $changed
+    puts "jre eco: hold round $round, $count endpoints under $margin ps, $changed cells swapped to a slower threshold voltage"
+    if { $changed == 0 } {
+      break
+    }
+  }
+  return $swapped
+}
+
+if { [info exists ::env(JRE_ECO_HOLD_MARGIN)] && $::env(JRE_ECO_HOLD_MARGIN) ne "" } {
+  set hold_swaps [jre_eco_hold_swaps $::env(JRE_ECO_HOLD_MARGIN) [jre_eco_env JRE_ECO_HOLD_SETUP_KEEP]]
+  puts "jre eco: $hold_swaps cells swapped to a slower threshold voltage for hold"
+}
+
 set changed 0
 set swaps {}
 set insts [$block getInsts]
