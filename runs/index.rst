@@ -36,4 +36,6 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-25  jre_top, spine 28 um   global route     +15.1 cts             +19.9     0                 9,295 hold buffers          top second sign-off run
 2026-12-25  jre_top, testbench     function checks                                                   mutants 28 of 30, 19 of 20  mutant tests
 2026-12-25  jre_top (e2efbe8)      sign-off run     +27.0       0         -34.6     0         2      32,607 cells, OPEN          top third pass and its sign-off
+2026-12-25  jre_top (d43405c)      global route     +3.8 grt              +4.3      0                 11,807 + 215 hold buffers   top fourth pass
+2026-12-25  jre_top (b5f1473)      sign-off run     +49.7       0         +1.0      0         0      36,875 cells, OPEN          top fourth pass
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================

@@ -20,39 +20,25 @@ south edge that faces the spine.*
 
 ## Status
 
-This is the first full pass. Both levels are routed to GDS from one
-`make signoff` (commit e2efbe8, runs/2026-12-25_top_signoff_third.rst), and
-the whole `signoff run` has been made at both levels.
+This is the first full pass. Both levels are routed to GDS, and the whole
+`signoff run` has been made at both levels.
 
 `jre_bank` is routed, through a scripted port-buffer ECO, to GDS and
-**signed off**: `SIGNOFF PASS jre_bank: 27 passed` inside that
-`make signoff`, and again with the current testbench (`make signoff-bank`
-at e26b69f). Its figures are in runs/signoff.csv.
+**signed off**: `SIGNOFF PASS jre_bank: 27 passed` inside the
+`make signoff` of commit e2efbe8, and again with the current testbench
+(`make signoff-bank` at e26b69f). Its figures are in runs/signoff.csv.
 
-`jre_top` is routed on the routed bank's views with a 28 um spine: global
-routing without overflow, 2 router violations left after 30 passes, its
-GDS with the eight banks merged, and the timing ECO stage (nothing to
-swap). Its whole `signoff run` (`make signoff-top` on that database, after
-the one inside `make signoff`) gives `SIGNOFF OPEN jre_top: 25 passed;
-open: routing, slack, clocks, electrical`, each open item listed in
-signoff/pending with its figure and cause. DRC, LVS (traced), IR drop,
-power, levels, gate-level bench, equivalence, crossings and constraints
-pass. The run inside `make signoff` had failed `lvs`, `ir` and `drc` only
-on old pending rows with nothing left to list, and `levels` and its power
-figure because a second bank run had emptied the bank's sign-off folder as
-it started (runs/2026-12-25_top_signoff_third.rst). So the design as a
-whole is **not signed off**.
-
-The top's misses have one cause in the flow: the repair after global
-routing was skipped while global routing still overflowed at the
-pass-through fence, so hold and slew were last repaired on placement's
-estimate. They are hold at the fast corner (-34.6 ps, u_csr's clk_ctl to
-clk_core crossing and two scan links), hold at the typical corner
-(-7.7 ps on two scan links), one clock branch at 141 ps slew, and scan
-enable nets at 0.359 ns slew. The committed top flow now runs that
-repair, with four smaller fixes, judged so far at global routing only, so
-`make signoff` at the current commit builds a top that differs from the
-one whose figures are below (those are from commit e2efbe8's flow).
+`jre_top` is in its fourth layout pass (runs/2026-12-25_top_fourth_pass.rst),
+built by the stages of `make signoff` run one after the other by hand at
+commits d43405c (to GDS) and b5f1473 (ECO stage): global routing without
+overflow, the repair after it, detailed routing with no violation left,
+its GDS with the eight banks merged, and the ECO stage (nothing to repair).
+Its whole `signoff run` (`make signoff-top`) gives
+`SIGNOFF OPEN jre_top: 28 passed; open: clocks`: every check passes but `clocks`, whose two items are
+the clock slew at the typical corner on 20 of 6,138 clock pins (184.6 ps
+against 60 ps), listed in signoff/pending. So the design as a whole is
+**not signed off**. Hold is met by 1.0 ps at the fast corner, setup by
+49.7 ps.
 
 Each figure names the run that gave it. The testbench figures are from the
 bank's sign-off run, which runs the bench on the RTL and on the bank's
@@ -64,7 +50,7 @@ netlist inside the top's RTL.
 | sequential journal throughput | at least 1975 records per kcycle | 1980 | bench `workload`, same run |
 | uniform-random throughput | at least 500 records per kcycle | 794 | bench `random`, same run |
 | bank cells at synthesis | about 20,000 (ceiling 40,000) | 12,924 with `COALESCE_ENTRIES` = 16 | runs/2026-12-23_coalesce_sizing.rst |
-| top cells at synthesis, banks as black boxes | about 17,000 (ceiling 34,000) | 20,249 | top sign-off run on the e2efbe8 database |
+| top cells at synthesis, banks as black boxes | about 17,000 (ceiling 34,000) | 20,249 | top sign-off run of the fourth pass |
 | bank setup and hold, both modes, slow, typical and fast | met | setup +110.7 ps, hold +12.2 ps | bank sign-off run |
 | bank power at the workload | reported | 30.29 mW, 26.6 mW of it the SRAMs' 1.5 mW each (estimate) | bank sign-off run |
 | bank static IR drop | at most 1.0 % | 0.72 % (5.07 mV), estimate on the SRAMs' given power | bank sign-off run |
@@ -72,17 +58,19 @@ netlist inside the top's RTL.
 | routed bank utilization | 52 % | 56.2 % (miss, 7,898 hold buffers) | `make check-bank-utilization` in make signoff |
 | bank clock insertion, SRAM clock against its flops | the project's clock tree check | 296.4 ps insertion (limit 250), SRAMs up to 59.7 ps after the flops (limit 50) | `make check-clock-tree` in make signoff |
 | top placement, slow corner, ideal clocks | within about 5 % of the period | +57.1 ps, TNS 0, 22,253 top cells | runs/2026-12-24_top_place_third.rst |
-| top clock tree | the project's clock tree check | clk_core insertion 675.4 ps (limit 500), skew 192.7 ps slow and 150.2 ps fast (limit 125) (miss); clk_ctl, clk_pt and the banks' clock pins within their limits | `make check-clock-tree` in make signoff |
-| top global route | no overflow | 0 | make signoff, runs/2026-12-25_top_signoff_second.rst |
-| top detailed route | no violation | 2 M3 spacing violations of scan enable nets against VSS after 30 passes (miss) | make signoff, runs/2026-12-25_top_signoff_third.rst |
-| top DRC and LVS | pass | pass (DRC on the windows that the deck draws; LVS by tracing metal to pins) | top sign-off run on the e2efbe8 database |
-| top setup and hold, both modes, slow, typical and fast | met | setup +27.0 ps; hold -34.6 ps on 69 endpoints at the fast corner, -7.7 ps on 2 at the typical (miss) | top sign-off run on the e2efbe8 database |
+| top clock tree | the project's clock tree check | clk_core insertion 631.6 ps (limit 500), skew 197.2 ps slow and 142.1 ps fast (limit 125) (miss); clk_ctl, clk_pt and the banks' clock pins within their limits | `make check-clock-tree`, fourth pass |
+| top global route | no overflow | 0 | fourth pass, runs/2026-12-25_top_fourth_pass.rst |
+| top detailed route | no violation | 0 after 15 passes | fourth pass, runs/2026-12-25_top_fourth_pass.rst |
+| top DRC and LVS | pass | pass (DRC on the 312 windows that the deck draws; LVS by tracing metal to pins) | top sign-off run of the fourth pass |
+| top setup and hold, both modes, slow, typical and fast | met | setup +49.7 ps, hold +1.0 ps (fast corner) | top sign-off run of the fourth pass |
+| top clock slew | at most 60 ps | 184.6 ps at the typical corner on 20 of 6,138 clock pins (miss); the slow and fast corners within it | top sign-off run of the fourth pass |
 | withdrawn fakeram_256x128 | none at any level | none | `make check-withdrawn` in make signoff, make ci |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | top sign-off run on the e2efbe8 database, runs/2026-12-25_mutant_tests.rst |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | top sign-off run of the fourth pass, runs/2026-12-25_mutant_tests.rst |
 | coverage | 90 % of lines and branches | 99.78 % of lines, 99.53 % of branches | runs/2026-12-25_mutant_tests.rst, and in CI |
-| SLVT share | at most 28 % | bank 3.4 %, top 2.2 % (routed ECO databases) | `make check-slvt` in make signoff |
-| top static IR drop, summed drop | 1.5 %, 2.5 % summed | top 0.76 % VDD, 0.80 % VSS; summed 1.48 % VDD, 1.47 % VSS | top sign-off run on the e2efbe8 database; `make check-ir-sum` on the same figures |
-| top power at the workload | reported | 254.85 mW, the banks' SRAMs at the specification's 1.5 mW each (estimate) | the same run |
+| flat timing across both levels | met | setup +22.2 ps (slow, func), hold +1.0 ps (fast) | `make check-flat-timing` after the fourth pass's sign-off run |
+| SLVT share | at most 28 % | bank 3.4 %, top 1.9 % (routed ECO databases) | `make check-slvt`, fourth pass |
+| top static IR drop, summed drop | 1.5 %, 2.5 % summed | top 0.81 % VDD, 0.87 % VSS; summed 1.53 % VDD, 1.54 % VSS | top sign-off run of the fourth pass; `make check-ir-sum` on the same figures |
+| top power at the workload | reported | 254.93 mW, the banks' SRAMs at the specification's 1.5 mW each (estimate) | the same run |
 
 Timing through an SRAM, and the SRAMs' power and drop, rest on the
 fakeram_256x64's typical-only Liberty (derated by 10 % in timing) and the
@@ -93,8 +81,8 @@ database of the signed-off run):
 
 ![jre_bank routed](doc/images/bank_routed.png)
 
-The routed top (`make picture-top`, from the ECO database of the
-`make signoff` at e2efbe8): the eight banks, the spine between them, the
+The routed top (`make picture-top`, from the ECO database of the fourth
+pass): the eight banks, the spine between them, the
 bank scan nets straight over the banks on M7, and the pass-through fence in
 the middle.
 
@@ -155,24 +143,37 @@ bank and on the synthesized top, the withdrawn-shape check and its bad
 cases, the reference model's tests, the unit benches and the spoiled-RTL
 case of the testbench (`make bench-bad`). `make help` lists every target.
 `make model` runs the Murphi models (outside CI). A clean clone of commit
-fef323f ran `.ci/run` with an empty HOME in 15 minutes 29 seconds, beside
-a sign-off run.
+5f57f8d ran `.ci/run` with an empty HOME in 16 minutes 36 seconds, beside
+the top's sign-off run; the later commits change only records, the README
+and the pending list's texts.
 
 `make signoff` rebuilds both levels from the committed files to GDS (the
 bank, its port-buffer ECO, its views one corner a session, the top on
-them), runs `signoff run` whole on each level with `--record`, and then the
-project's own checks and their spoiled cases: the scan shift simulation
-through every chain (`scan-sim-bank`, `scan-sim-top`), the four-state
-reset simulation (`four-state`), SLVT share, the pass-through's two flop
-stages, clock skew and insertion with the SRAM and bank clock pins, routed
-bank utilization, the summed IR drop and flat timing across both levels.
-Stage restarts follow the content of the committed files
-(`scripts/keep_mtimes.py`), not their dates. The top alone goes to GDS on
-the routed bank's views with `make top-gds TOP_BANK=routed`, and its bump
-feed points are written into its sign-off configuration by
-`make top-power-sources`. With the bank's stages current, `make signoff`
-took 3 h 46 min, 1 h 44 min of it the top's detailed router on twelve
-threads.
+them and the top's ECO stage), runs `signoff run` whole on each level with
+`--record`, and then the project's own checks and their spoiled cases: the
+scan shift simulation through every chain (`scan-sim-bank`,
+`scan-sim-top`), the four-state reset simulation (`four-state`), SLVT
+share, the pass-through's two flop stages, clock skew and insertion with
+the SRAM and bank clock pins, routed bank utilization, the summed IR drop
+and flat timing across both levels (the last two read the sign-off runs'
+reports and parasitics, so they run after them). Stage restarts follow the
+content of the committed files (`scripts/keep_mtimes.py`), not their
+dates. The top alone goes to GDS on the routed bank's views with
+`make top-gds TOP_BANK=routed`, and its bump feed points are written into
+its sign-off configuration by `make top-power-sources`. In the fourth
+pass the top took 2 h 54 min to GDS on twelve threads (1 h 53 min of it
+the detailed router, 35.7 GB at its peak), its ECO stage 12 min and its
+sign-off run 55 min.
+
+The top's ECO stage (`make top-eco`) is scripted on the routed database:
+a hold round (`flow/common/eco_extract.tcl`, `flow/common/eco_hold.tcl`)
+that buffers the hold misses under its margin, legalizes only the new
+cells and routes again only the changed nets, and fails on any router
+violation (`make eco-hold-bad`); then threshold-voltage swaps for setup,
+each checked to keep the cell's outline and pins (`flow/common/eco_timing.tcl`,
+`make eco-timing-bad`), which can also swap for hold (`JRE_ECO_HOLD_MARGIN`,
+not set for the top). The hold round's margin is 0 ps: at 5 ps its router
+left 163 spacing violations (runs/2026-12-25_top_fourth_pass.rst).
 
 ## RTL freeze
 
@@ -207,18 +208,25 @@ Closed:
   (`SIGNOFF PASS`), with the port-buffer ECO as a scripted stage.
 - One `make signoff` from the committed files took both levels to GDS,
   ran the whole `signoff run` on each and every own check, in 3 h 46 min
-  with the bank's stages current (runs/2026-12-25_top_signoff_third.rst).
-- The top's global routing has no overflow, with the 28 um spine, and its
-  detailed routing leaves 2 violations where the first routed top left 44;
-  the trace has no short and DRC finds nothing beyond a stock block's
-  rules. The static drop is 0.76 % / 0.80 % at the top and 1.48 % /
-  1.47 % summed with the bank, within 1.5 % and 2.5 %.
+  with the bank's stages current (commit e2efbe8,
+  runs/2026-12-25_top_signoff_third.rst).
+- The top's fourth layout pass (runs/2026-12-25_top_fourth_pass.rst):
+  global routing without overflow, the repair after it, detailed routing
+  with no violation, and a whole `signoff run` that passes every check but
+  `clocks`: setup +49.7 ps and hold +1.0 ps over both modes and all three
+  corners, no slew or capacitance miss, routing, DRC (on the
+  windows that the deck draws), traced LVS, static drop 0.81 % / 0.87 %
+  (1.53 % / 1.54 % summed with the bank), power 254.93 mW.
 - The top's own checks: scan shift simulation through all 68 chains,
-  four-state simulation, the pass-through's two stages, SLVT, the
-  withdrawn shape and the summed IR drop pass.
-- The timing ECO stage of the top (`flow/common/eco_timing.tcl`,
-  `make top-eco`): threshold-voltage swaps only, each checked to keep the
-  cell's outline and pins, with a bad case (`make eco-timing-bad`).
+  four-state simulation, the pass-through's two stages, SLVT (1.9 %), the
+  withdrawn shape and the summed IR drop pass, and so does flat timing
+  across both levels (setup +22.2 ps at the slow corner, where the third
+  pass missed by 3.8 ps on s_axis_tlast; hold +1.0 ps at the fast corner).
+- The top's ECO stage (`make top-eco`): a hold round with buffers and
+  incremental routing that fails on any router violation, and
+  threshold-voltage swaps for setup (and, when asked, for hold), each
+  checked to keep the cell's outline and pins, with bad cases
+  (`make eco-hold-bad`, `make eco-timing-bad`).
 - The project's own checks are written, each with a spoiled input on which
   it fails (`make own-checks-bad` and the other `-bad` targets, all
   failing as they should in the last `make signoff`).
@@ -226,30 +234,26 @@ Closed:
 
 Open:
 
-- The top's hold: -34.6 ps on 69 endpoints at the fast corner (u_csr's
-  clk_ctl to clk_core crossing, whose clk_ctl chain was balanced at the
-  slow corner and leads by about 130 ps at the fast one, and scan links
-  from u_evict_merge3 to u_evict_merge2 and from a lock-up latch into
-  u_ingress), and -7.7 ps on two of those scan links at the typical
-  corner, which the flow does not time. The ECO stage has no means for
-  hold, since it only swaps threshold voltages.
-- The top's clock slew at the typical corner (141.4 ps on the 21 loads of
-  one 114 um branch, limit 60 ps), scan enable slew (0.359 ns on 39 pins,
-  limit 0.32 ns) and the 2 router violations, all on nets that repair last
-  saw with placement's wire estimate. The flow skips its repair after
-  global routing, which was set while global routing still overflowed;
-  with no overflow that repair, a typical corner in the flow's views, a
-  crossing hold margin, a slew margin and a bound on clock branch length
-  are now committed as the next pass's flow. They were judged at global
-  routing only (hold +20.0 ps and setup +3.5 ps on global routing's
-  parasitics, no overflow); the next pass's detailed routing and sign-off
-  are not yet run.
-- The top's clock tree check: clk_core insertion 675.4 ps (limit 500) and
-  skew 192.7 ps slow, 150.2 ps fast (limit 125), from u_csr's registers to
-  the banks' SRAMs.
-- Flat timing across both levels: func setup -3.8 ps at the slow corner
-  (s_axis_tlast into u_ingress), which the top alone meets by 27.0 ps, and
-  the same hold misses as the top.
+- The top's clock slew at the typical corner: 184.6 ps against 60 ps on 20
+  of 6,138 clock pins, the loads of clknet_3_5_0_clk_core_tap_2_net in
+  column 2's tree (a BUFx24 with 9 loads), the only open item of the top's
+  sign-off run. The slow and fast corners meet the limit there, and the
+  flow, which times the typical corner now, did not repair it; the cause
+  has not been found.
+- Hold at the fast corner is met by 1.0 ps only, and the ECO stage's hold
+  round cannot add that margin yet: at 5 ps its three buffers were placed,
+  but the detailed router, which takes up every net again in its first
+  pass, stopped at 163 M1 and M2 spacing violations between clock root
+  nets and the rails. Its margin stays at 0 ps. Swaps to a slower
+  threshold voltage (tried on the bank) are the means without routing,
+  not yet used on the top.
+- The top's clock tree check: clk_core insertion 631.6 ps (limit 500) and
+  skew 197.2 ps slow, 142.1 ps fast (limit 125), from u_evict_merge2's
+  registers to u_bank5's staging SRAM.
+- The fourth pass was built by the stages of `make signoff` run one after
+  the other by hand, not by one `make signoff`; the ECO script changed
+  after it (the optional hold swaps, unset for the top), so `make signoff`
+  at the current commit runs the top's ECO stage again.
 - The bank's routed utilization is 56.2 % against 52 % (DR-16), and its
   clock insertion and SRAM clock lateness miss the project's clock tree
   check (signoff/pending). Both follow from about 7,900 hold buffers, most
