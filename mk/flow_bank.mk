@@ -9,8 +9,13 @@ BANK_LOGS := $(BANK_WORK)/logs/asap7/jre_bank/$(BANK_VARIANT)
 # platform cannot overwrite DONT_USE_CELLS. ORFS runs with -j1 because its
 # stage rules are not safe under a parallel make (under make ci -j3 the
 # floorplan stage found no rule for 2_1_floorplan.sdc).
+# The bank's layout runs alone under make signoff (the top waits for its
+# views), so its stages take twelve threads, pinned so that a run repeats
+# exactly; the setting stands over the four of SYNTH_SETTINGS, since make
+# takes the last of two settings on its command line.
+BANK_NUM_CORES ?= 12
 BANK_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
-  FLOW_VARIANT=$(BANK_VARIANT) $(SYNTH_SETTINGS)
+  FLOW_VARIANT=$(BANK_VARIANT) $(SYNTH_SETTINGS) NUM_CORES=$(BANK_NUM_CORES)
 BANK_CHECK = openroad -exit -no_splash -threads 4
 
 # STAGE RESTARTS

@@ -60,10 +60,14 @@ TOP_BANK_GDS_routed = $(abspath $(BANK_ECO_RESULTS)/6_final.gds)
 TOP_GDS_ALLOW_EMPTY = $(if $(TOP_BANK_GDS_$(TOP_BANK)),fakeram_256x64,jre_bank)
 # The top's stages run on a pinned number of threads, so that a run repeats
 # exactly; it stands over the four of SYNTH_SETTINGS, since make takes the
-# last of two settings on its command line.
-TOP_NUM_CORES ?= 12
+# last of two settings on its command line. Ten threads: on twelve the
+# detailed router peaked at 43.8 GB of the machine's 47 GB (fifth pass); on
+# ten it reported 12.1 to 12.9 GB in its first three passes on the new
+# trunk (runs record of the top's clock trunk).
+TOP_NUM_CORES ?= 10
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
-  FLOW_VARIANT=$(TOP_VARIANT) JRE_BANK_VIEWS=$(TOP_VIEWS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
+  FLOW_VARIANT=$(TOP_VARIANT) JRE_BANK_VIEWS=$(TOP_VIEWS) JRE_BANK_CLOCK_FILE=$(TOP_VIEWS)/clock_slow.txt \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
   JRE_BANK_GDS=$(TOP_BANK_GDS_$(TOP_BANK)) GDS_ALLOW_EMPTY=$(TOP_GDS_ALLOW_EMPTY) \
   $(SYNTH_SETTINGS) NUM_CORES=$(TOP_NUM_CORES)
 
@@ -94,8 +98,9 @@ $(TOP_WORK)/bank_settings.sh: $(BANK_CONFIG)
 	$(MAKE) --no-print-directory platform
 	$(BANK_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-SLOW_LIB_FILES \
 	  print-FAST_LIB_FILES print-SET_RC_TCL print-PLACE_SITE print-MAKE_TRACKS print-DIE_AREA \
-	  print-CORE_AREA print-HOLD_BUF_CELL print-TC_NLDM_LIB_FILES print-MAX_ROUTING_LAYER | sed -n "s/^\([A-Z_]*\): \(.*\)$$/\1='\2'/p" > $@.new
-	test $$(wc -l < $@.new) -eq 13
+	  print-CORE_AREA print-HOLD_BUF_CELL print-TC_NLDM_LIB_FILES print-MAX_ROUTING_LAYER \
+	  print-RCX_RULES | sed -n "s/^\([A-Z_]*\): \(.*\)$$/\1='\2'/p" > $@.new
+	test $$(wc -l < $@.new) -eq 14
 	mv $@.new $@
 
 # SHELL
@@ -116,10 +121,15 @@ $(TOP_BANK_DB_shell): $(TOP_WORK)/bank_shell/ports.v $(TOP_WORK)/bank_settings.s
 # ABSTRACT
 # One session per corner, the LEF from the slow one. The bank's functional
 # constraints are read without their driving cell. The typical view serves
-# sign-off's power, and is written for the routed bank only.
+# sign-off's power, and is written for the routed bank only. The bank's
+# clock arrivals at the slow corner, counted from its clock pin, are
+# measured by the clock tree check's script into clock_slow.txt, whose
+# flop mean the top's tree stage balances its registers to
+# (flow/jre_top/cts_post_top.tcl); the check's verdict is the own check's,
+# not the views'.
 TOP_VIEW_CORNERS = slow fast $(if $(filter routed,$(TOP_BANK)),typical)
 $(TOP_VIEWS)/jre_bank.lef: $(TOP_BANK_DB_$(TOP_BANK)) $(TOP_WORK)/bank_settings.sh flow/jre_top/bank_abstract.tcl \
-                           constraints/jre_bank/func.sdc constraints/jre_bank/scan_ports.sdc
+                           constraints/jre_bank/func.sdc constraints/jre_bank/scan_ports.sdc scripts/check_clock_tree.tcl
 	mkdir -p $(TOP_VIEWS)
 	set -a; . $(TOP_WORK)/bank_settings.sh; set +a; \
 	TYPICAL_LIB_FILES="$$TC_NLDM_LIB_FILES $(abspath $(PLATFORM_COPY))/lib/NLDM/fakeram_256x64.lib"; \
@@ -134,6 +144,12 @@ $(TOP_VIEWS)/jre_bank.lef: $(TOP_BANK_DB_$(TOP_BANK)) $(TOP_WORK)/bank_settings.
 	    || { grep -v 'ODB-0227' $(TOP_VIEWS)/abstract_$$corner.log | tail -20; exit 1; }; \
 	  grep '^jre ' $(TOP_VIEWS)/abstract_$$corner.log; \
 	done; \
+	$(if $(filter shell,$(TOP_BANK)),: no clock tree in the shell,set -a; . $(TOP_WORK)/bank_settings.sh; set +a; \
+	CHECK_ODB=$< CHECK_LIBS="$$SLOW_LIB_FILES" CHECK_CORNER=slow CHECK_SET_RC=$$SET_RC_TCL CHECK_RCX_RULES=$$RCX_RULES \
+	  CHECK_SDC="constraints/jre_bank/func.sdc constraints/jre_bank/scan_ports.sdc" CHECK_RESULT=$(TOP_VIEWS)/clock_slow.txt \
+	  $(TOP_OPENROAD) scripts/check_clock_tree.tcl > $(TOP_VIEWS)/clock_slow.log 2>&1; \
+	grep '^flops clk_core ' $(TOP_VIEWS)/clock_slow.txt \
+	  || { tail -20 $(TOP_VIEWS)/clock_slow.log; echo "no clock arrivals of the bank's flops"; exit 1; })
 	python3 scripts/check_abstract.py $(TOP_VIEWS)/jre_bank.lef jre_bank --layers $$(seq -f 'M%g' 1 $${MAX_ROUTING_LAYER#M}) \
 	  || { mv $(TOP_VIEWS)/jre_bank.lef $(TOP_VIEWS)/jre_bank.lef.failed; exit 1; }
 

@@ -10,7 +10,9 @@ JRE_HOOKS = $(JRE_ROOT)/flow/common
 export PLATFORM_DIR = $(JRE_ROOT)/build/platform/asap7
 export WORK_HOME = $(JRE_ROOT)/build/flow/jre_bank
 export FLOW_VARIANT ?= base
-export NUM_CORES = 4
+# The thread count comes from make's command line (BANK_NUM_CORES in
+# mk/flow_bank.mk).
+export NUM_CORES ?= 4
 
 # The RTL list is the design file's, which sign-off reads too
 export VERILOG_FILES = $(addprefix $(JRE_ROOT)/, $(shell python3 -c \

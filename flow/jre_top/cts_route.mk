@@ -14,15 +14,15 @@ export JRE_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 # Width and spacing of the trunk's wires, as multiples of the layers' own
 export JRE_TRUNK_NDR = 2
 # The top's registers are balanced to the mean slow-corner arrival at the
-# banks' clock pins plus this, in ps: the mean of the bank's flops after its
-# clock pin in the routed bank's clock tree check (233.8 ps at 6903913),
-# less 17 ps. On a trial of the tree stage with the first routed bank, whose
+# banks' clock pins plus the mean of the bank's flops after its clock pin,
+# as the views measured it (clock_slow.txt beside the bank's views), less
+# this, in ps. On a trial of the tree stage with the first routed bank, whose
 # flops averaged about 217 ps after the pin, the top's registers balanced
 # to the full mean came 20 ps after the banks' flops, the eviction chain
 # took 3,400 more hold buffers on the banks' outputs and repair stopped with
 # 67 ps of hold left; 17 ps below it, repair closed with 10,990 hold
 # buffers.
-export JRE_BANK_CLOCK_MEAN = 217
+export JRE_BANK_CLOCK_AHEAD = 17
 # cts_post_top.tcl first brings each group of the top's registers to the
 # banks' flops and clk_ctl's root to clk_core's mean arrival, then runs
 # cts_post.tcl.
