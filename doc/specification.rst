@@ -321,6 +321,11 @@ driving cell on ``clk_core``, whose delay the top's arrival at the pin
 already holds, so the check takes the arrival at the first cells on the
 pin's net off every figure of the bank.
 
+The bank's tree is built from LVT BUFx4 to BUFx12f. Left to choose any
+buffer, the tree builder took BUFx24 for nearly every clock buffer of the
+bank (400 of them, 175 um2, 1.3 points of the bank's utilization) at about
+nine sinks each, and their input load slowed the level above them.
+
 The bank's 250 ps follows from its boundary budget. Of the 365 ps left inside
 the bank on the output side, an SDFH flop and the output buffer take about
 115 ps at the slow corner. The top's 500 ps keeps the derates small, because
@@ -377,8 +382,9 @@ insertion. The top therefore hangs the banks one level above its own taps,
 and balances each group of its registers (one group per clock gate and per
 register tap) at the slow corner to the mean arrival at the banks' clock
 pins plus the mean of the bank's flops after its pin, less 17 ps. For the
-bank routed at 6903913 that is 233.8 - 17 = 217 ps. The figure is taken
-again from each new routed bank. On a trial of the tree stage balanced to
+bank routed at 6903913 that is 233.8 - 17 = 217 ps. The views of each routed
+bank carry the mean, measured at the slow corner by the clock tree check's
+own script, and the top's tree stage reads it from there. On a trial of the tree stage balanced to
 the full mean, the top's registers came about 20 ps after the banks' flops,
 and the eviction outputs of the banks into the merge stages took 3,400 more
 hold buffers. The trunk brings a bank's clock pin to about 275 ps at the slow
@@ -389,8 +395,9 @@ than the banks' and with about 20 ps less in the trunk than the trial gave.
 Hold repair
 """""""""""
 
-The bank's flow repairs hold to 6 ps beyond the sign-off limits, because hold
-inside a bank reads 4 to 6 ps worse in flat timing than in the bank alone. The
+The bank's flow repairs hold to 10 ps beyond the sign-off limits, because hold
+inside a bank reads 4 to 6 ps worse in flat timing than in the bank alone; at
+6 ps the bank routed at 6903913 read only +3.3 ps of hold at sign-off. The
 top's flow repairs to 10 ps, because its worst hold fell by about 20 ps from
 the tree stage to the routed top on the fifth pass. The scan
 links set this margin. An SDFH's SI input has a hold time of -3 to +6 ps, so a

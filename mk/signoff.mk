@@ -41,3 +41,18 @@ signoff: ## from a clean checkout: both levels to GDS, the signoff command on ea
 	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
+# RELEASE
+# After make signoff on a clean checkout: the signoff command's release bars
+# at both levels (nothing may be open, so any pending row fails them), then
+# the hand-off views from the same routed databases. Each step runs even
+# when an earlier one fails, and the target fails at the end if any did.
+.PHONY: release
+release: ## after make signoff: the signoff command's release bars at both levels, then make handoff
+	@failed=; \
+	for level in jre_bank jre_top; do \
+	  signoff run -j $(SIGNOFF_JOBS) signoff/$$level.toml --release --out $(SIGNOFF_OUT)/release_$$level \
+	    || failed="$$failed release-$$level"; \
+	done; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "make release failed:$$failed"; exit 1; fi
