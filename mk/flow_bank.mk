@@ -120,7 +120,7 @@ $(BANK_ECO_RESULTS)/6_final.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco_por
 	  JRE_ECO_MIN_LAYER=M2 JRE_ECO_MAX_LAYER=M6 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
 	  FASTROUTE_TCL=$(PLATFORM_COPY)/fastroute.tcl \
 	  JRE_ECO_FILL_CELLS="$$($(BANK_ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
-	  $(BANK_CHECK) flow/common/eco_port_buffers.tcl 2>&1 | tee $(BANK_WORK)/logs/asap7/jre_bank/eco/6_0_eco.log | grep '^jre '
+	  openroad -exit -no_splash -threads $(BANK_NUM_CORES) flow/common/eco_port_buffers.tcl 2>&1 | tee $(BANK_WORK)/logs/asap7/jre_bank/eco/6_0_eco.log | grep '^jre '
 	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
 	  FLOW_VARIANT=eco $(SYNTH_SETTINGS) do-6_report do-gds
 	test -f $@ && test -f $(BANK_ECO_RESULTS)/6_final.gds

@@ -216,6 +216,84 @@ foreach clock [all_clocks] {
   puts $result "flops $name [ps $early] [ps $flop_mean] [ps $late] [llength $flops]"
   puts $result "early $name [ps $early] $early_name"
   puts $result "late $name [ps $late] $late_name"
+  if { $level eq "jre_bank" } {
+    # BOUNDARY FLOPS
+    # The flops that launch the bank's outputs and those that capture its
+    # inputs, scan and reset left out, for the top's tree stage, which
+    # balances its registers against them. Recorded only, not judged.
+    set by_inst [dict create]
+    foreach sink $flops {
+      dict set by_inst [file dirname [lindex $sink 1]] [lindex $sink 0]
+    }
+    # A walk through the netlist from each port, across logic to the first
+    # flops: back from the outputs, forward from the inputs (to data pins).
+    proc is_flop { inst } {
+      return [expr { [$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]] }]
+    }
+    proc boundary_flops { block direction skip } {
+      set found [dict create]
+      set seen [dict create]
+      set todo {}
+      foreach bterm [$block getBTerms] {
+        if { [$bterm getIoType] eq $direction && ![regexp $skip [$bterm getName]] && [$bterm getNet] ne "NULL" } {
+          lappend todo [$bterm getNet]
+        }
+      }
+      while { [llength $todo] } {
+        set net [lindex $todo end]
+        set todo [lrange $todo 0 end-1]
+        if { [dict exists $seen [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK} } {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if { [[$inst getMaster] isBlock] } {
+            continue
+          }
+          if { $direction eq "OUTPUT" && [$iterm isOutputSignal] } {
+            if { [is_flop $inst] } {
+              dict set found [string map {\\ ""} [$inst getName]] 1
+            } else {
+              foreach other [$inst getITerms] {
+                if { [$other isInputSignal] && [$other getNet] ne "NULL" } {
+                  lappend todo [$other getNet]
+                }
+              }
+            }
+          } elseif { $direction eq "INPUT" && [$iterm isInputSignal] } {
+            if { [is_flop $inst] } {
+              if { [[$iterm getMTerm] getName] eq "D" } {
+                dict set found [string map {\\ ""} [$inst getName]] 1
+              }
+            } else {
+              foreach other [$inst getITerms] {
+                if { [$other isOutputSignal] && [$other getNet] ne "NULL" } {
+                  lappend todo [$other getNet]
+                }
+              }
+            }
+          }
+        }
+      }
+      return [dict keys $found]
+    }
+    foreach {kind cells} [list outputs [boundary_flops $block OUTPUT {^scan_out}] \
+                               inputs [boundary_flops $block INPUT {^(scan_|test_mode|rst_|clk_)}]] {
+      set times {}
+      foreach cell_name $cells {
+        if { [dict exists $by_inst $cell_name] } {
+          lappend times [dict get $by_inst $cell_name]
+        }
+      }
+      if { [llength $times] == 0 } {
+        fail $item/$kind "no flop found at the bank's $kind"
+        continue
+      }
+      set times [lsort -real $times]
+      puts $result "$kind $name [ps [lindex $times 0]] [ps [mean $times]] [ps [lindex $times end]] [llength $times]"
+    }
+  }
   set sinks [list [lindex $flops 0] [lindex $flops end]]
   set skew_sinks $sinks
 

@@ -10,9 +10,9 @@
 #    pin, and the top's registers must meet them there. Every group of the
 #    top's registers (those behind one clock gate, and those on a column's
 #    tap) gets a chain ahead of it until its mean meets the mean of the
-#    banks' clock pins plus the bank's flop mean after its pin, less
-#    JRE_BANK_CLOCK_AHEAD, which sets them a little ahead of the banks'
-#    flops (cts_route.mk says why). Balanced per tap
+#    banks' clock pins plus the mean, after the pin, of the bank's flops
+#    that launch its outputs, less JRE_BANK_CLOCK_AHEAD, which sets them a
+#    little ahead of those flops (cts_route.mk says why). Balanced per tap
 #    instead, to the latest tap, the fifth routed top's registers spread
 #    from 450 to 603 ps.
 # 2. clk_ctl is divided from clk_core outside the block and timed with it
@@ -377,28 +377,30 @@ foreach column {0 1 2 3} {
   }
 }
 
-# The bank's flop mean after its clock pin at the slow corner, from the
-# line 'flops clk_core EARLY MEAN LATE COUNT' that the views wrote.
-proc jre_bank_clock_mean {} {
+# The mean arrival, after the bank's clock pin at the slow corner, of the
+# bank's flops that launch its outputs, from the line
+# 'outputs clk_core EARLY MEAN LATE COUNT' that the views wrote (the mean of
+# all its flops, on the line 'flops', is printed beside it).
+proc jre_bank_clock_mean { kind } {
   if { ![info exists ::env(JRE_BANK_CLOCK_FILE)] || ![file readable $::env(JRE_BANK_CLOCK_FILE)] } {
     jre_fail cts "no bank clock arrivals (JRE_BANK_CLOCK_FILE)"
   }
   set handle [open $::env(JRE_BANK_CLOCK_FILE)]
   set mean ""
   while { [gets $handle line] >= 0 } {
-    if { [lindex $line 0] eq "flops" && [lindex $line 1] eq "clk_core" } {
+    if { [lindex $line 0] eq $kind && [lindex $line 1] eq "clk_core" } {
       set mean [lindex $line 3]
     }
   }
   close $handle
   if { ![string is double -strict $mean] || $mean <= 0 } {
-    jre_fail cts "$::env(JRE_BANK_CLOCK_FILE) gives no mean of the bank's flops"
+    jre_fail cts "$::env(JRE_BANK_CLOCK_FILE) gives no mean of the bank's $kind flops"
   }
   return $mean
 }
-set ::jre_bank_clock [expr { [jre_bank_clock_mean] - $::env(JRE_BANK_CLOCK_AHEAD) }]
-puts [format "jre cts: the bank's flops average %.1f ps after its clock pin; the top's registers aim %.1f ps after the pins" \
-  [expr { $::jre_bank_clock + $::env(JRE_BANK_CLOCK_AHEAD) }] $::jre_bank_clock]
+set ::jre_bank_clock [expr { [jre_bank_clock_mean outputs] - $::env(JRE_BANK_CLOCK_AHEAD) }]
+puts [format "jre cts: the bank's flops average %.1f ps after its clock pin, those that launch its outputs %.1f ps; the top's registers aim %.1f ps after the pins" \
+  [jre_bank_clock_mean flops] [jre_bank_clock_mean outputs] $::jre_bank_clock]
 
 proc jre_gaps { means } {
   set target [expr { [dict get $means bank_pins] + $::jre_bank_clock }]

@@ -14,15 +14,18 @@ export JRE_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 # Width and spacing of the trunk's wires, as multiples of the layers' own
 export JRE_TRUNK_NDR = 2
 # The top's registers are balanced to the mean slow-corner arrival at the
-# banks' clock pins plus the mean of the bank's flops after its clock pin,
-# as the views measured it (clock_slow.txt beside the bank's views), less
-# this, in ps. On a trial of the tree stage with the first routed bank, whose
-# flops averaged about 217 ps after the pin, the top's registers balanced
-# to the full mean came 20 ps after the banks' flops, the eviction chain
-# took 3,400 more hold buffers on the banks' outputs and repair stopped with
-# 67 ps of hold left; 17 ps below it, repair closed with 10,990 hold
-# buffers.
-export JRE_BANK_CLOCK_AHEAD = 17
+# banks' clock pins plus the mean, after the pin, of the bank's flops that
+# launch its outputs, as the views measured it (clock_slow.txt beside the
+# bank's views), less this, in ps. Those flops sit ahead of the bank's
+# other flops: in the bank of make signoff at 10348f5 they averaged 210.0 ps
+# after the pin, all flops 225.1 ps. Balanced to all flops less 17 ps
+# (208.1 ps), the top's tree stage took 5,369 hold buffers, 1,264 chains of
+# them behind the banks' outputs; aimed 23 ps earlier (185.1 ps, the same
+# placement), 3,490 and 363 chains, with setup +6.1 ps after repair. On a
+# trial with the first routed bank, the top's registers balanced to the
+# full mean of its flops came 20 ps after them and repair stopped with 67 ps
+# of hold left.
+export JRE_BANK_CLOCK_AHEAD = 25
 # cts_post_top.tcl first brings each group of the top's registers to the
 # banks' flops and clk_ctl's root to clk_core's mean arrival, then runs
 # cts_post.tcl.
