@@ -273,8 +273,14 @@ testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
        old bank's flop mean (242.7 ps). The changed bank's flops sit closer
        to its pin, so the same target could put the top's registers after
        the banks' flops, as on the trial that took 3,400 more hold buffers.
-     - The target is taken again from the changed bank's routed check before
-       the top is built on its views, and the specification says so.
+     - The target is measured on each routed bank by the views rule (the
+       clock tree check's script at the slow corner) and read by the top's
+       tree stage, which fails without it. Since ef77b05 it is the mean of
+       the flops that launch the bank's outputs, less 25 ps: on the bank of
+       10348f5 those averaged 210.0 ps after the pin against 225.1 ps for all
+       flops, and an aim at all flops less 17 ps took 5,369 hold buffers at
+       the top's tree stage where 185.1 ps took 3,490 (runs record of the
+       clean make signoff at 10348f5).
      - the top's tree stage on the changed bank's views
    * - C-3
      - moderate
@@ -305,8 +311,10 @@ testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
        lost about 8 ps of hold from its 20 ps repair to sign-off, and the
        fifth routed top about 20 ps, so 6 ps in the bank and 10 ps at the top
        may end a few ps short at sign-off.
-     - Open. The margins stay for the routed run, whose hold is read against
-       this. A miss is mended on the routed database by the ECO stage.
+     - The bank at 6 ps read +3.3 ps of hold at sign-off (6903913), so the
+       bank's margin is 10 ps from 10348f5, whose routed bank read +7.2 ps.
+       The top stays at 10 ps; a miss is mended on the routed database by
+       the ECO stage.
      - sign-off timing, ``check-flat-timing``
    * - C-6
      - minor

@@ -381,10 +381,16 @@ A bank's flops arrive at its clock pin's latency plus the bank's own
 insertion. The top therefore hangs the banks one level above its own taps,
 and balances each group of its registers (one group per clock gate and per
 register tap) at the slow corner to the mean arrival at the banks' clock
-pins plus the mean of the bank's flops after its pin, less 17 ps. For the
-bank routed at 6903913 that is 233.8 - 17 = 217 ps. The views of each routed
-bank carry the mean, measured at the slow corner by the clock tree check's
-own script, and the top's tree stage reads it from there. On a trial of the tree stage balanced to
+pins plus the mean, after the pin, of the bank's flops that launch its
+outputs, less 25 ps. Those flops sit ahead of the bank's other flops: in the
+bank of commit 10348f5 they averaged 210.0 ps after the pin and all flops
+225.1 ps, so the aim is 185.0 ps. Aimed at all flops less 17 ps (208.1 ps),
+the top's registers captured the banks' outputs at about their launch, and
+the tree stage took 5,369 hold buffers, 1,264 chains of them behind the
+banks' outputs; at 185.1 ps it took 3,490 (363). The views of each routed
+bank carry these means, measured at the slow corner by the clock tree
+check's own script, and the top's tree stage reads them from there. On a
+trial of the tree stage balanced to
 the full mean, the top's registers came about 20 ps after the banks' flops,
 and the eviction outputs of the banks into the merge stages took 3,400 more
 hold buffers. The trunk brings a bank's clock pin to about 275 ps at the slow

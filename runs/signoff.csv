@@ -3,19 +3,19 @@ jre_bank,bench_commit_latency_cycles,7
 jre_bank,bench_cycles,65667
 jre_bank,bench_random_records_per_kcycle,794
 jre_bank,bench_seq_records_per_kcycle,1980
-jre_bank,cell_area_um2,2390.55
+jre_bank,cell_area_um2,2304.11
 jre_bank,core_area_um2,13927.3
 jre_bank,die_area_um2,14496.7
 jre_bank,excepted_endpoints,260
 jre_bank,exceptions,8
-jre_bank,hold_slack_ns,0.003267
+jre_bank,hold_slack_ns,0.007228
 jre_bank,max_delays_ns,11.25
 jre_bank,period_ns,1.25
-jre_bank,power_mw,30.2527
-jre_bank,setup_slack_ns,0.087675
+jre_bank,power_mw,29.9613
+jre_bank,setup_slack_ns,0.129629
 jre_bank,synth_cells,12924
 jre_bank,timed_endpoints,15597
-jre_bank,wire_length_um,143558
+jre_bank,wire_length_um,141915
 jre_top,bench_commit_latency_cycles,7
 jre_top,bench_cycles,65667
 jre_top,bench_random_records_per_kcycle,794
