@@ -372,8 +372,11 @@ along the spine at the middle of its column, three kinds of load: the clock buff
 of the column's two banks, a tap for the top's free registers of that column
 and a tap for the column's clock gates. The tree builder builds only below the taps and the
 gates. The trunk's buffers are SLVT BUFx24 (34 to 41 ps a stage at the slow
-corner against 43 to 51 ps for LVT), and its wires have twice the width and
-spacing of their layers and are kept from repair. On the fifth routed top
+corner against 43 to 51 ps for LVT), and its wires have twice the spacing
+of their layers and are kept from repair. They keep their layers' width,
+since M4 to M7 allow only the widths of their width tables and rectangles
+only, and at twice the width the detailed router stopped on 89 violations
+on the trunk's nets. On the fifth routed top
 the trunk ran on M4 at default width, and 120 to 140 ps of the 335 ps to a
 bank's clock pin was wire.
 

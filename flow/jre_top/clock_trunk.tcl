@@ -24,16 +24,22 @@ foreach column [dict get $geometry columns] {
 }
 set master [$db findMaster $::env(JRE_TRUNK_BUFFER)]
 
-# The trunk's wires get twice the width and spacing on the layers that the
-# clock routes on, and neither repair nor the tree builder may buffer them:
-# on the fifth routed top the trunk ran on M4 at default width, and 120 to
-# 140 ps of the 335 ps to a bank's clock pin was wire.
+# The trunk's wires get twice the spacing on the layers that the clock
+# routes on, and neither repair nor the tree builder may buffer them: on the
+# fifth routed top the trunk ran on M4 at default width, and 120 to 140 ps
+# of the 335 ps to a bank's clock pin was wire. Their width stays the
+# layer's own. M4 to M7 allow only the widths of their width tables (0.024,
+# 0.12 um and up on M4 and M5; 0.032, 0.16 um and up on M6 and M7) and only
+# rectangles: at twice the width, the detailed router of make signoff at
+# 10348f5 stopped on 89 violations, every one on a trunk net (rect-only
+# shapes at the vias on M4 and M5, spacing on M4), and ran on at 89 for its
+# last passes.
 set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr { $::env(JRE_TRUNK_NDR) * [$layer getWidth] / double($dbu) }]
-  lappend spacings $name [expr { $::env(JRE_TRUNK_NDR) * [$layer getSpacing] / double($dbu) }]
+  lappend widths $name [expr { [$layer getWidth] / double($dbu) }]
+  lappend spacings $name [expr { $::env(JRE_TRUNK_SPACING) * [$layer getSpacing] / double($dbu) }]
 }
 create_ndr -name jre_trunk -width $widths -spacing $spacings
 

@@ -11,8 +11,9 @@ export PRE_CTS_TCL = $(JRE_TOP_HOOKS)/clock_trunk.tcl
 # clock port and a bank's clock pin. The dozen cells count nothing against
 # the SLVT share.
 export JRE_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
-# Width and spacing of the trunk's wires, as multiples of the layers' own
-export JRE_TRUNK_NDR = 2
+# Spacing of the trunk's wires, as a multiple of the layers' own; their
+# width is the layers' own (clock_trunk.tcl says why)
+export JRE_TRUNK_SPACING = 2
 # The top's registers are balanced to the mean slow-corner arrival at the
 # banks' clock pins plus the mean, after the pin, of the bank's flops that
 # launch its outputs, as the views measured it (clock_slow.txt beside the
