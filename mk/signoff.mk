@@ -21,8 +21,11 @@ signoff-layout: ## both levels to GDS: the bank and its ECO, its views, then the
 signoff-bank: ## the signoff command, whole, on the routed jre_bank
 	$(SIGNOFF_FULL) signoff/jre_bank.toml --out $(SIGNOFF_OUT)/jre_bank
 
+# The top's run has the machine to itself, and its drc took most of its 65
+# minutes on eight jobs.
+SIGNOFF_TOP_JOBS ?= 14
 signoff-top: ## the signoff command, whole, on the routed jre_top
-	$(SIGNOFF_FULL) signoff/jre_top.toml --out $(SIGNOFF_OUT)/jre_top
+	signoff run -j $(SIGNOFF_TOP_JOBS) --record signoff/jre_top.toml --out $(SIGNOFF_OUT)/jre_top
 
 own-checks: ## the project's own checks of what the signoff command does not measure
 	@failed=; for check in $(OWN_CHECKS); do \
