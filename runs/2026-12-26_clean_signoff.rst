@@ -157,3 +157,78 @@ placement                                11 min 30 s  3.2 GB
 clock tree                               7 min 6 s    2.0 GB
 global route and repair                  8 min 11 s   3.3 GB
 =======================================  ===========  ===========
+
+Global route ended without overflow; repair took setup to +1.4 ps and hold
+to +7.5 ps with 6 more hold buffers (RSZ-0064: not every endpoint reached
+the 10 ps margin).
+
+Detailed route, and why the run was stopped
+-------------------------------------------
+
+On ten threads (the bank's second sign-off run, three jobs, ran beside it
+until 05:53 and the trial above until about 06:10), the router's counts
+after each pass were 14,534, 2,784, 2,356, 315, 164, 138, 128, 117, 110, 96,
+89 and 89 (peak 17.6 GB by its own count). Its report after the 10th pass put
+every violation on a trunk net (``clk_core_column_*``, ``clk_core_gate_tap_*``,
+``jre_bank_clknet_u_bank*``, ``clk_core``)::
+
+    Viol/Layer          M3     M4     M5
+    Metal Spacing        4     15      7
+    Rect Only            0     12     48
+    Short                3      0      0
+
+Cause: the trunk's non-default rule gave its wires twice the layer's width
+on M4 to M7, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. The
+technology's width tables allow 0.024, 0.12, 0.216 um and up on M4 and M5
+and 0.032, 0.16 um and up on M6 and M7, and M4 and M5 take rectangles only,
+so a wide wire meeting a via of the layer's own width left a shape that no
+pass could mend. With 18 passes to go at about three minutes each and no
+progress, make signoff was stopped at 07:00, after 3 h 32 min.
+
+Fix (601007f): the trunk keeps the layers' width, with twice their
+spacing (``JRE_TRUNK_SPACING``).
+
+The top at 601007f
+------------------
+
+The top was rebuilt on the same checkout, moved to 601007f, with
+``make TOP_BANK=routed top-eco``: the bank's stages were up to date, its
+views were written again (the clock tree check's script had changed), and
+the top ran from synthesis on ten threads with nothing beside it.
+
+- Tree stage: the aim 185.0 ps after the pins, 3,490 hold buffers, setup
+  +6.1 ps, hold +9.8 ps, the same as the trial.
+- Global route: no overflow; setup +0.8 ps after repair; hold repair found
+  1,657 endpoints short, nearly all by a few ps (worst -18.9 ps, total
+  -571 ps), and added 1,745 buffers, 5,235 in all. With the trunk at twice
+  the width the trial had found 365 and added 371: the narrower trunk's
+  wires moved the arrivals by a few ps, and thousands of links sit within
+  a few ps of the 10 ps margin.
+- Placed cells at global route: 28,783 at the top (23,496 logic, 5,235 hold
+  buffers, 52 ties) and 7,568 taps; with the bank's 14,522 that is 144,959
+  in all, 162,807 with taps, against the specification's estimate of about
+  177,000.
+
+Detailed route at 601007f, on ten threads with nothing beside it: 1 h 29 min
+33 s, peak 34.6 GB by ``/usr/bin/time`` (33.8 GB by the router's own count,
+in its last passes; 15.9 GB in the first three), which left 12 GB of the
+machine's 47 GB free. The counts after each pass::
+
+    13778 2422 1948 130 45 31 30 30 10 9 9 6 6 6 6 5 9 5 5 5 4 4 4 4 5 5 3 3 3 3
+
+No violation is on a trunk net now. The three left are M3 spacing between
+VSS and two scan-enable nets, each a BUFx5 into about 45 SE pins:
+``net8817`` (``u_csr``'s snapshot and latency registers) at (28.19, 77.78)
+and (28.19, 78.27) um, and ``net8969`` (``u_axi_master``'s word registers)
+at (811.37, 107.48) um, both near the die's edge. The ECO stage routes again
+only the nets it changes and the held nets that a changed net runs into, so
+it does not yet take up a violation that was there before it.
+
+Not done at 601007f in this session: the top's hold ECO, its routed clock
+tree check, its sign-off run and the own checks on the new top. The top's
+router run above and the global route figures are the record's latest.
+
+The ECO stage's own extraction of that routed top (``6_0_hold.log``, all
+three corners) read setup +29.7 ps and hold -3.5 ps before its hold round,
+which added 12 hold buffers and began to route 24 nets again; the session
+ended the run there, inside the ECO's router call.

@@ -47,4 +47,11 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-26  jre_top (1b7b1c8)      global route     +5.5 grt              +10.0     0                4,015 hold buffers          top clock trunk and hold
 2026-12-26  jre_top, pass 4 ECO    ECO hold round                                             0      7 nets rerouted (163)       routed ECO
 2026-12-26  jre_bank (6903913)     port-buffer ECO                                            0      17 nets rerouted (90)       routed ECO
+2026-12-26  jre_bank (10348f5)     detailed route   +122.6 cts            +10.0     0         0      730 hold buffers, 51.8 %    clean make signoff at 10348f5
+2026-12-26  jre_bank (10348f5)     sign-off run     +129.6      0         +7.2      0         0      PASS at 07293a9             clean make signoff at 10348f5
+2026-12-26  jre_top (10348f5)      clock tree       +12.4 cts             +9.8                       5,369 hold buffers          clean make signoff at 10348f5
+2026-12-26  jre_top (10348f5)      detailed route   +1.4 grt              +7.5      0         89     stopped, trunk NDR width    clean make signoff at 10348f5
+2026-12-26  jre_top, aim 185 ps    global route     +2.5 grt              +10.0     0                3,861 hold buffers          clean make signoff at 10348f5
+2026-12-26  jre_top (601007f)      global route     +0.8 grt              +9.8      0                5,235 hold buffers          clean make signoff at 10348f5
+2026-12-26  jre_top (601007f)      detailed route   +0.8 grt              +9.8      0         3      28,783 cells, 34.6 GB       clean make signoff at 10348f5
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================

@@ -21,42 +21,48 @@ crosses it.*
 
 ## Status
 
-**Not signed off.** The figures below name their run. The bank was rebuilt
-at commit 6903913 with its SRAMs clocked ahead of its flops, its scan chains
-grouped by clock gate and a 6 ps hold margin: 769 hold buffers where the
-fifth pass had 7,898, and its clock tree check passes. Its sign-off run
-ends `SIGNOFF FAIL jre_bank: 27 passed; failed: electrical`, on the slew of
-one scan-enable net at the fast corner (`jre_bank:electrical` in
-signoff/pending; the flow now repairs 20 % under the limit, which takes
-effect when the bank is rebuilt from its tree stage). The top was rebuilt
-on the new trunk and the bank's new views to global route (3,571 hold
-buffers after the tree where the fifth pass had 11,818, no overflow, setup
-+5.5 ps at global route); its detailed route, ECO and sign-off run are not
-finished. The last whole `signoff run` of the top is the fifth pass's:
-`SIGNOFF OPEN jre_top: 27 passed; open: routing, lvs`, from a short on M6
-in the 1.08 um strip that the bank's old abstract left open. That abstract
-is now blocked over the whole outline (df58266), and the views rule fails
-on any open strip. The pending list is signoff/pending; the runs are in
-runs/index.rst.
+**Not signed off.** The figures below name their run. `make signoff` was
+started on a clean checkout of 10348f5 with an empty build folder
+(runs/2026-12-26_clean_signoff.rst). Its bank, rebuilt from synthesis with
+a BUFx4 to BUFx12f clock tree and a 10 ps hold margin, routed with no
+violation, passes its clock tree check at both corners and the utilization
+check (51.8 %), and its sign-off run failed only on a pending row that no
+longer held; with the row removed (07293a9) the same databases give
+`SIGNOFF PASS jre_bank: 27 passed`. The top's detailed router stopped
+making progress at 89 violations, all on the clock trunk's wires, whose
+double width is not in M4 to M7's width tables; that run was stopped. The
+trunk now keeps its layers' width with double spacing (601007f), and the
+top aims its registers 25 ps ahead of the bank's output flops (ef77b05),
+which cut the tree stage's hold buffers from 5,369 to 3,490. The top was
+then rebuilt on the same bank to global route (no overflow, setup +0.8 ps,
+5,235 hold buffers after repair) and routed in 1 h 30 min on ten threads
+(peak 34.6 GB, nothing beside it), ending its 30 passes with 3 violations:
+M3 spacing between VSS and two scan-enable nets at the die's west and east
+edges. The ECO stage's extraction of it read setup +29.7 ps and hold
+-3.5 ps; the ECO's hold round (12 buffers), the sign-off run and the own
+checks on it are not done.
+The last whole `signoff run` of the top is still the fifth pass's:
+`SIGNOFF OPEN jre_top: 27 passed; open: routing, lvs`. The pending list is
+signoff/pending; the runs are in runs/index.rst.
 
 ## Targets
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | clk_core, clk_ctl, clk_pt | 800, 400, 1000 MHz; setup uncertainty 35, 60, 30 ps; hold 10 ps | as constrained | both SDCs, every sign-off run |
-| port budgets | the specification's table (s_axis_ 500 ps, m_axi_ 625/550 ps, s_axil_ 1125 ps, pass-through 500 ps) | met at both levels | bank sign-off run at 6903913, top sign-off run of the fifth pass |
-| modes | func and shift, each timed at SS and FF (TT for power) | setup +87.7 ps, hold +3.3 ps (bank); setup +50.3 ps, hold +8.6 ps (top) | the same runs |
+| port budgets | the specification's table (s_axis_ 500 ps, m_axi_ 625/550 ps, s_axil_ 1125 ps, pass-through 500 ps) | met at both levels | bank sign-off run on the bank of 10348f5 (at 07293a9), top sign-off run of the fifth pass |
+| modes | func and shift, each timed at SS and FF (TT for power) | setup +129.6 ps, hold +7.2 ps (bank); setup +50.3 ps, hold +8.6 ps (top, fifth pass) | the same runs |
 | scan chains | 8 per bank, 4 at the top, every flop but synchronizers | 8 x 443 to 444 (bank), 4 x 1,528 to 1,529 (top); shift simulation through all 68 chains | `make check-floorplan-bank` at 6903913; `scan-sim-top`, fifth pass |
 | SLVT share | at most 28 % | bank 3.4 %, top 1.9 % | `make check-slvt`, fifth pass |
-| bank utilization, aspect | near 52 %, 2.5:1 | 52.5 % (check 47 to 52 %, miss), 189.05 x 76.68 um | `make check-bank-utilization` on the bank at 6903913 |
-| outline goals | bank 14,500 um2, top 149,000 um2 | 14,497 um2; 148,790 um2 (815.2 x 182.52 um) | bank sign-off run at 6903913; top floorplan |
+| bank utilization, aspect | near 52 %, 2.5:1 | 51.8 % (check 47 to 52 %), 189.05 x 76.68 um | `scripts/check_utilization.tcl` on the bank of 10348f5 |
+| outline goals | bank 14,500 um2, top 149,000 um2 | 14,497 um2; 148,790 um2 (815.2 x 182.52 um) | bank sign-off run on the bank of 10348f5; top floorplan |
 | channels, spine | 12 um, 28 um | as placed | `make check-floorplan-top` (CI) |
 | pin edges, layers | bank pins on the spine edge, M1 to M6 in a bank, M7 at the top, M8 and M9 power | as placed | `make check-floorplan-bank`, `check-floorplan-top` (CI) |
 | bank abstract | every bank layer blocked over the outline | M1 to M6 blocked over 189.054 x 76.68 um | `scripts/check_abstract.py` in the views rule |
-| clock tree, bank | insertion 250 ps, skew 125 ps, SRAM lead 0 to 125 ps, no SRAM input behind a hold buffer | 246.9 / 163.7 ps, 28.0 / 25.0 ps, 84 to 113 / 42 to 62 ps, none (slow / fast) | `check-clock-tree` on the bank at 6903913 |
+| clock tree, bank | insertion 250 ps, skew 125 ps, SRAM lead 0 to 125 ps, no SRAM input behind a hold buffer | 238.0 / 138.7 ps, 35.7 / 20.3 ps, 82.6 to 110.4 / 34.1 to 59.1 ps, none (slow / fast) | the clock tree check's script on the bank of 10348f5 |
 | clock tree, top | insertion 500 ps, skew 125 ps | 633.8 ps; 183.4 / 137.0 ps (miss) | `check-clock-tree`, fifth pass |
-| IR drop | 1.0 % bank, 1.5 % top, 2.5 % summed per rail | bank 0.93 % (6.5 mV); top 0.81 % / 0.86 %; summed 1.54 % / 1.53 % with the fifth pass's bank (0.72 %), not run on the new bank (estimates) | bank sign-off run at 6903913; top sign-off run and `check-ir-sum` of the fifth pass |
-| placed cells, SRAMs | about 177,000 cells, 56 SRAMs | 14,452 per bank and 27,590 at the top (at global route), 143,206 in all without taps, fill and decap (161,054 with taps); 56 SRAMs | bank at 6903913, top at global route (runs/2026-12-26_top_clock_trunk.rst) |
+| IR drop | 1.0 % bank, 1.5 % top, 2.5 % summed per rail | bank 0.69 % (4.8 mV); top 0.81 % / 0.86 %; summed 1.54 % / 1.53 % with the fifth pass's bank (0.72 %), not run on the new bank (estimates) | bank sign-off run on the bank of 10348f5; top sign-off run and `check-ir-sum` of the fifth pass |
+| placed cells, SRAMs | about 177,000 cells, 56 SRAMs | 14,522 per bank (730 hold buffers) and 28,783 at the top (5,235 hold buffers, at global route): 144,959 in all without taps, fill and decap, 162,807 with taps; 56 SRAMs | bank of 10348f5 (sign-off's count), top at 601007f at global route (runs/2026-12-26_clean_signoff.rst) |
 | commit latency | at most 9 cycles | 7 | `make gate-bench` on both routed netlists, fifth pass (runs/2026-12-25_gate_bench.rst) |
 | sequential throughput | at least 1975 records per kcycle | 1980 | the same run |
 | uniform-random throughput | at least 500 records per kcycle | 794 | the same run |
@@ -80,19 +86,17 @@ fakeram_256x128 view (`make platform`).
 
 ## Open
 
-- Top: detailed route, ECO and sign-off on the new trunk and abstract; the
-  clock tree check (review row C-1 expects the insertion above 500 ps even
-  on the new trunk, since a bank's pin arrives near 275 ps and its latest
-  flop 247 ps later); `jre_top:routing` and `jre_top:lvs` stay listed until
-  a routed top shows the short gone.
-- Bank: `jre_bank:electrical` (scan-enable slew) and utilization 52.5 %.
-- Hold margins of 6 ps (bank) and 10 ps (top) leave little for routing
-  (row C-5): the bank lost 2.7 ps to routing.
-- The routed ECO now routes only the nets it changed
-  (runs/2026-12-25_routed_eco.rst), and the top's hold round is on again;
-  neither ECO stage has yet run in `make signoff` with it. A held net is
-  still rerouted where the router stops on its pin (DRT-1231) or leaves a
-  violation against it, and the stage logs it.
+- Top: detailed route on the new trunk rule, ECO, sign-off run and clock
+  tree check (review row C-1 expects the insertion near 500 ps: a bank's
+  pin near 260 ps and its latest flop 238 ps later); `jre_top:routing` and
+  `jre_top:lvs` stay listed until a routed top shows the short gone.
+- Top hold buffers: 5,235 at global route, 18 % of the top's cells, most of
+  them on links with a few ps of hold short after the tree (the tree
+  stage's estimate put 3,490 there; global routing's wires moved arrivals
+  by a few ps and repair added 1,745).
+- A `make signoff` on a clean checkout at one commit that ends with both
+  levels signed off and every own check passing has not run yet: the run at
+  10348f5 was stopped at the top's detailed route.
 - Mutant survivors 18, 20 and 95 are out of reach with the stimulus that the
   specification allows (runs/2026-12-25_mutant_tests.rst).
 
