@@ -42,7 +42,8 @@ edges. The ECO stage's extraction of it read setup +29.7 ps and hold
 -3.5 ps; the ECO's hold round (12 buffers), the sign-off run and the own
 checks on it are not done.
 The last whole `signoff run` of the top is still the fifth pass's:
-`SIGNOFF OPEN jre_top: 27 passed; open: routing, lvs`. The pending list is
+`SIGNOFF OPEN jre_top: 27 passed; open: routing, lvs`, on the old trunk,
+abstract and bank. The pending list is
 signoff/pending; the runs are in runs/index.rst.
 
 ## Targets
@@ -86,10 +87,12 @@ fakeram_256x128 view (`make platform`).
 
 ## Open
 
-- Top: detailed route on the new trunk rule, ECO, sign-off run and clock
-  tree check (review row C-1 expects the insertion near 500 ps: a bank's
-  pin near 260 ps and its latest flop 238 ps later); `jre_top:routing` and
-  `jre_top:lvs` stay listed until a routed top shows the short gone.
+- Top: 3 router violations left at 601007f (`jre_top:routing`); the ECO
+  stage must take up violations that predate it. Then the ECO, the sign-off
+  run and the routed clock tree check (review row C-1 expects the insertion
+  near 500 ps: a bank's pin near 260 ps and its latest flop 238 ps later;
+  `top_clock_tree`). The old `jre_top:lvs` row (a short in the bank's old
+  abstract strip) is removed; the new top has not been traced.
 - Top hold buffers: 5,235 at global route, 18 % of the top's cells, most of
   them on links with a few ps of hold short after the tree (the tree
   stage's estimate put 3,490 there; global routing's wires moved arrivals
