@@ -25,4 +25,4 @@ ci-early-bank: check-floorplan-bank-bad
 ci-early-top: $(SYNTH_DIR)/jre_top/report.txt
 	$(SIGNOFF_CI) signoff/jre_top_early.toml --early $(SYNTH_DIR)/jre_top/netlist.v --out $(CI_OUT)/ci_top_early
 
-ci-own: check-withdrawn-fault refmodel unit-bank unit-csr unit-top bench-bad
+ci-own: check-withdrawn-fault refmodel unit-bank unit-csr unit-top bench-bad eco-drc-nets-bad

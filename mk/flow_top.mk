@@ -194,8 +194,9 @@ top-gds: top-route ## jre_top fill, final report and GDS with the banks merged (
 #      own (flow/common/eco_extract.tcl), and flow/common/eco_hold.tcl
 #      repairs hold at every corner with buffers from those parasitics,
 #      legalizes only the new cells and routes again only the nets whose
-#      pins changed (incremental global route and detailed router), and
-#      fails if the router leaves a violation;
+#      pins changed and the signal nets in the violations that the route
+#      stage's report (5_route_drc.rpt) lists (incremental global route and
+#      detailed router), and fails if the router leaves a violation;
 #   2. the resizer mends the setup misses of that database by
 #      threshold-voltage swaps alone, which keep every cell's outline and
 #      pins, so nothing is placed or routed again (flow/common/eco_timing.tcl,
@@ -222,7 +223,7 @@ TOP_ECO_HOLD_MARGIN ?= 5
 # routing.
 TOP_ECO_SWAP_HOLD_MARGIN ?= 10
 TOP_ECO_SWAP_HOLD_SETUP_KEEP ?= 20
-TOP_ECO_SCRIPTS = $(addprefix flow/common/,eco_extract.tcl eco_hold.tcl eco_route.tcl eco_timing.tcl eco_apply.tcl)
+TOP_ECO_SCRIPTS = $(addprefix flow/common/,eco_extract.tcl eco_hold.tcl eco_drc_nets.tcl eco_route.tcl eco_timing.tcl eco_apply.tcl)
 
 .PHONY: top-eco
 
@@ -243,6 +244,7 @@ else
 	JRE_ECO_IN=$(abspath $(TOP_RESULTS))/6_final.odb JRE_ECO_SDC=$(abspath $(TOP_RESULTS))/6_final.sdc \
 	JRE_ECO_SPEF=$(abspath $(TOP_ECO_RESULTS))/6_0_hold.spef JRE_ECO_OUT=$(abspath $(TOP_ECO_RESULTS))/6_0_hold.odb \
 	JRE_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) JRE_ECO_SETUP_MARGIN=5 JRE_ECO_LOG=$(abspath $(TOP_ECO_LOGS))/6_0_hold.log \
+	JRE_ECO_DRC_IN=$(abspath $(TOP_REPORTS))/5_route_drc.rpt \
 	JRE_ECO_FILL_CELLS="$$($(TOP_ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold > /dev/null \
 	  || { grep '^jre eco' $(TOP_ECO_LOGS)/6_0_hold.log; tail -5 $(TOP_ECO_LOGS)/6_0_hold.log; exit 1; }

@@ -17,11 +17,12 @@ own_need = test -e $(1) || { echo "missing $(1)"; exit 1; }
 
 .PHONY: own-checks-bad check-slvt check-slvt-bad check-passthrough check-passthrough-bad check-clock-tree \
   check-clock-tree-bad check-ir-sum check-ir-sum-bad check-flat-timing check-flat-timing-bad \
-  check-bank-utilization check-bank-utilization-bad eco-timing-bad eco-hold-bad
+  check-bank-utilization check-bank-utilization-bad eco-timing-bad eco-hold-bad eco-drc-nets-bad
 
 own-checks-bad: ## the bad case of every project check of the layout, each expected to fail
 	@failed=; for check in check-slvt-bad check-passthrough-bad check-clock-tree-bad check-ir-sum-bad \
-	                       check-flat-timing-bad check-bank-utilization-bad eco-timing-bad eco-hold-bad; do \
+	                       check-flat-timing-bad check-bank-utilization-bad eco-timing-bad eco-hold-bad \
+	                       eco-drc-nets-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory TOP_BANK=routed check-abstract-bad || failed="$$failed check-abstract-bad"; \
@@ -282,3 +283,35 @@ eco-hold-bad: ## the hold round's router check, expected to fail on a report wit
 	  grep -h 'jre eco' $(OWN_ECO_BAD)/hold_$$report.log | tail -1; \
 	done
 	@echo "the hold round's router check failed on both bad reports as expected"
+
+# The hold round reads the route stage's report and routes again the signal
+# nets in its violations (flow/common/eco_drc_nets.tcl). On a database of
+# its own (scripts/eco_drc_nets_case.tcl): the top's three violations at
+# 601007f must give net8817 and net8969 and never VSS; a report that names
+# a net the database lacks, one whose violation has no source line and a
+# missing report must each fail.
+OWN_DRC_NETS = $(OWN_WORK)/bad/eco_drc_nets
+eco-drc-nets-bad: ## the hold round's list of nets to route again: right on the top's report, failing on three bad ones
+	rm -rf $(OWN_DRC_NETS); mkdir -p $(OWN_DRC_NETS)
+	printf '%s\n' 'violation type: Metal Spacing' '	srcs: net:VSS net:net8817' \
+	  '	bbox = (28.1880, 77.7770) - (28.2060, 77.7910) on Layer M3' 'violation type: Metal Spacing' \
+	  '	srcs: net:VSS net:net8817' '	bbox = (28.1880, 78.2690) - (28.2060, 78.2830) on Layer M3' \
+	  'violation type: Metal Spacing' '	srcs: net:VSS net:net8969' \
+	  '	bbox = (811.3680, 107.4770) - (811.3860, 107.4910) on Layer M3' > $(OWN_DRC_NETS)/good.rpt
+	sed 's/net:net8969/net:net9999/' $(OWN_DRC_NETS)/good.rpt > $(OWN_DRC_NETS)/unknown.rpt
+	sed '2d' $(OWN_DRC_NETS)/good.rpt > $(OWN_DRC_NETS)/nosource.rpt
+	JRE_CASE_REPORT=$(OWN_DRC_NETS)/good.rpt openroad -no_init -no_splash -exit scripts/eco_drc_nets_case.tcl \
+	  > $(OWN_DRC_NETS)/good.log 2>&1 || { cat $(OWN_DRC_NETS)/good.log; exit 1; }
+	@grep -qx 'jre eco case: nets routed again: net8817 net8969' $(OWN_DRC_NETS)/good.log \
+	  || { echo "the hold round read the wrong nets from the top's report"; cat $(OWN_DRC_NETS)/good.log; exit 1; }
+	@grep -x 'jre eco case: nets routed again: .*' $(OWN_DRC_NETS)/good.log
+	@for case in unknown:'which the database does not hold' nosource:'but 2 source lines' missing:'wrote no report'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if JRE_CASE_REPORT=$(OWN_DRC_NETS)/$$name.rpt openroad -no_init -no_splash -exit scripts/eco_drc_nets_case.tcl \
+	       > $(OWN_DRC_NETS)/$$name.log 2>&1; then \
+	    echo "the hold round read the $$name report without failing"; cat $(OWN_DRC_NETS)/$$name.log; exit 1; \
+	  fi; \
+	  grep -q "$$expected" $(OWN_DRC_NETS)/$$name.log \
+	    || { echo "the $$name report failed for another reason"; cat $(OWN_DRC_NETS)/$$name.log; exit 1; }; \
+	  echo "the $$name report failed as expected: $$expected"; \
+	done

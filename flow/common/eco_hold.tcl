@@ -14,12 +14,20 @@
 #      route and the detailed router route those nets only.
 #   4. Fill goes back, supplies are connected, and the router's remaining
 #      violations are counted from its report; the stage fails on any.
-# A database whose worst hold already meets the margin is written as read.
+# The signal nets that the report of the detailed route which made the
+# database (JRE_ECO_DRC_IN) names in a violation are routed again in the
+# same call, so that the round also takes up violations that predate it: the
+# top's route at 601007f ended its 30 passes with 3 M3 spacing violations
+# between VSS and two scan-enable nets. A power or ground net there is never
+# routed again, only the signal net beside it. A database whose worst hold
+# already meets the margin and whose route left no violation is written as
+# read.
 # Run through ORFS's "run" target, so that load_design reads the corners;
 # the caller checks for "jre eco: written".
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] eco_drc_nets.tcl]
 
 proc jre_eco_env { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -35,7 +43,9 @@ set eco_out [jre_eco_env JRE_ECO_OUT]
 set hold_margin [jre_eco_env JRE_ECO_HOLD_MARGIN]
 set setup_margin [jre_eco_env JRE_ECO_SETUP_MARGIN]
 set fill_masters [jre_eco_env JRE_ECO_FILL_CELLS]
+set drc_in [jre_eco_env JRE_ECO_DRC_IN]
 file delete -force $eco_out
+
 
 if { [file dirname [file normalize $eco_in]] ne [file dirname [file normalize $eco_sdc]] } {
   error "jre eco: the database and its SDC must lie in one folder"
@@ -48,6 +58,7 @@ set_thread_count $::env(NUM_CORES)
 read_spef $eco_spef
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set drc_nets [jre_eco_drc_nets $block $drc_in]
 
 proc jre_eco_slacks { when } {
   puts "jre eco: slacks $when"
@@ -62,11 +73,11 @@ proc jre_eco_slacks { when } {
 
 jre_eco_slacks "before"
 
-# A database that already holds the margin at every corner is written as
-# read: no cell, fill or wire changes
+# A database that already holds the margin at every corner and whose route
+# left no violation is written as read: no cell, fill or wire changes
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd "min"]]
 puts "jre eco: worst hold [format %.1f $worst_hold] ps against a margin of $hold_margin ps"
-if { $worst_hold >= $hold_margin } {
+if { $worst_hold >= $hold_margin && [llength $drc_nets] == 0 } {
   write_db $eco_out
   puts "jre eco: no hold repair needed, 0 hold buffers added"
   puts "jre eco: written [file tail $eco_out]"
@@ -117,7 +128,7 @@ foreach inst $locked {
 global_connect
 
 set drc_report [file join $::env(REPORTS_DIR) 6_0_hold_drc.rpt]
-set violations [jre_eco_route $block $pins_before $drc_report]
+set violations [jre_eco_route $block $pins_before $drc_report $drc_nets]
 if { $violations > 0 } {
   error "jre eco: the detailed router left $violations violations ($drc_report)"
 }
