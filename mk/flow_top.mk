@@ -191,8 +191,10 @@ top-gds: top-route ## jre_top fill, final report and GDS with the banks merged (
 # Scripted stages on the routed top (TOP_BANK=routed), in the results
 # variant eco:
 #   1. a hold round: the detailed routes are extracted in a session of their
-#      own (flow/common/eco_extract.tcl), and flow/common/eco_hold.tcl
-#      repairs hold at every corner with buffers from those parasitics,
+#      own (flow/common/eco_extract.tcl), and flow/common/eco_hold.tcl reads
+#      the flow's SDC with those parasitics (flow/common/eco_load.tcl: the
+#      port budgets' reference registers are chosen anew, as the signoff
+#      command chooses them) and repairs hold at every corner with buffers,
 #      legalizes only the new cells and routes again only the nets whose
 #      pins changed and the signal nets in the violations that the route
 #      stage's report (5_route_drc.rpt) lists (incremental global route and
@@ -223,7 +225,7 @@ TOP_ECO_HOLD_MARGIN ?= 5
 # routing.
 TOP_ECO_SWAP_HOLD_MARGIN ?= 10
 TOP_ECO_SWAP_HOLD_SETUP_KEEP ?= 20
-TOP_ECO_SCRIPTS = $(addprefix flow/common/,eco_extract.tcl eco_hold.tcl eco_drc_nets.tcl eco_route.tcl eco_timing.tcl eco_apply.tcl)
+TOP_ECO_SCRIPTS = $(addprefix flow/common/,eco_extract.tcl eco_load.tcl eco_hold.tcl eco_drc_nets.tcl eco_route.tcl eco_timing.tcl eco_apply.tcl)
 
 .PHONY: top-eco
 
@@ -241,7 +243,7 @@ ifeq ($(TOP_ECO_HOLD_MARGIN),off)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_hold.odb
 	@echo "jre eco: hold round off (TOP_ECO_HOLD_MARGIN=off), the routed database goes on as it is"
 else
-	JRE_ECO_IN=$(abspath $(TOP_RESULTS))/6_final.odb JRE_ECO_SDC=$(abspath $(TOP_RESULTS))/6_final.sdc \
+	JRE_ECO_IN=$(abspath $(TOP_RESULTS))/6_final.odb \
 	JRE_ECO_SPEF=$(abspath $(TOP_ECO_RESULTS))/6_0_hold.spef JRE_ECO_OUT=$(abspath $(TOP_ECO_RESULTS))/6_0_hold.odb \
 	JRE_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) JRE_ECO_SETUP_MARGIN=5 JRE_ECO_LOG=$(abspath $(TOP_ECO_LOGS))/6_0_hold.log \
 	JRE_ECO_DRC_IN=$(abspath $(TOP_REPORTS))/5_route_drc.rpt \
@@ -253,7 +255,7 @@ else
 	  || { echo "the top's hold round stopped before writing its database"; tail -5 $(TOP_ECO_LOGS)/6_0_hold.log; exit 1; }
 endif
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	JRE_ECO_IN=$(abspath $(TOP_ECO_RESULTS))/6_0_hold.odb JRE_ECO_SDC=$(abspath $(TOP_ECO_RESULTS))/6_0_hold.sdc \
+	JRE_ECO_IN=$(abspath $(TOP_ECO_RESULTS))/6_0_hold.odb \
 	JRE_ECO_OUT=$(abspath $(TOP_ECO_RESULTS))/6_1_fill.odb JRE_ECO_SETUP_MARGIN=5 \
 	JRE_ECO_HOLD_MARGIN=$(TOP_ECO_SWAP_HOLD_MARGIN) JRE_ECO_HOLD_SETUP_KEEP=$(TOP_ECO_SWAP_HOLD_SETUP_KEEP) \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null

@@ -249,7 +249,7 @@ eco-timing-bad: ## the timing ECO, expected to stop on a repair that changes a c
 	@$(call own_need,$(BANK_ECO_RESULTS)/6_final.odb)
 	mkdir -p $(OWN_ECO_BAD)
 	rm -f $(OWN_ECO_BAD)/eco.odb.swaps
-	-JRE_ECO_IN=$(abspath $(BANK_ECO_RESULTS))/6_final.odb JRE_ECO_SDC=$(abspath $(BANK_ECO_RESULTS))/6_1_fill.sdc \
+	-JRE_ECO_IN=$(abspath $(BANK_ECO_RESULTS))/6_final.odb \
 	  JRE_ECO_OUT=$(abspath $(OWN_ECO_BAD))/eco.odb JRE_ECO_SETUP_MARGIN=150 JRE_ECO_SEQUENCE=sizeup \
 	  $(BANK_ORFS) FLOW_VARIANT=eco_bad run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  > $(OWN_ECO_BAD)/eco.log 2>&1

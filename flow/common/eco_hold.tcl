@@ -2,10 +2,11 @@
 # A scripted round on a routed and filled level, ahead of the threshold
 # voltage swaps of eco_timing.tcl:
 #   1. The routed database is read with every corner of the flow (slow,
-#      typical, fast) and its SDC, and the parasitics of its detailed routes
-#      from JRE_ECO_SPEF, written in a session of its own by
-#      eco_extract.tcl (extraction in this session would drop the router's
-#      minimum-area patches from the database that this one writes).
+#      typical, fast) and the parasitics of its detailed routes from
+#      JRE_ECO_SPEF, written in a session of its own by eco_extract.tcl
+#      (extraction in this session would drop the router's minimum-area
+#      patches from the database that this one writes), and then the flow's
+#      SDC with those parasitics (eco_load.tcl).
 #   2. Fill cells are removed, the global router is started incrementally,
 #      and the resizer repairs hold to JRE_ECO_HOLD_MARGIN at every corner
 #      while keeping JRE_ECO_SETUP_MARGIN of setup (both in ps).
@@ -28,6 +29,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] eco_drc_nets.tcl]
+source [file join [file dirname [info script]] eco_load.tcl]
 
 proc jre_eco_env { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -37,7 +39,6 @@ proc jre_eco_env { name } {
 }
 
 set eco_in [jre_eco_env JRE_ECO_IN]
-set eco_sdc [jre_eco_env JRE_ECO_SDC]
 set eco_spef [jre_eco_env JRE_ECO_SPEF]
 set eco_out [jre_eco_env JRE_ECO_OUT]
 set hold_margin [jre_eco_env JRE_ECO_HOLD_MARGIN]
@@ -47,16 +48,10 @@ set drc_in [jre_eco_env JRE_ECO_DRC_IN]
 file delete -force $eco_out
 
 
-if { [file dirname [file normalize $eco_in]] ne [file dirname [file normalize $eco_sdc]] } {
-  error "jre eco: the database and its SDC must lie in one folder"
-}
-set eco_results $::env(RESULTS_DIR)
-set ::env(RESULTS_DIR) [file dirname [file normalize $eco_in]]
-load_design [file tail $eco_in] [file tail $eco_sdc]
-set ::env(RESULTS_DIR) $eco_results
+jre_eco_load $eco_in
 set_thread_count $::env(NUM_CORES)
 read_spef $eco_spef
-set_propagated_clock [all_clocks]
+jre_eco_constraints
 set block [ord::get_db_block]
 set drc_nets [jre_eco_drc_nets $block $drc_in]
 

@@ -4,8 +4,9 @@
 # ASAP7's R, L and SL variants of a cell have the same outline and the same
 # pin shapes, so a swap moves nothing and leaves every wire valid, and the
 # database needs no placement and no routing afterwards.
-#   1. The routed database and its SDC are read with both corners, and the
-#      parasitics are extracted from the detailed routes.
+#   1. The routed database is read with the flow's corners, the parasitics
+#      are extracted from the detailed routes, and the flow's SDC is read
+#      with them (eco_load.tcl).
 #   2. The resizer repairs setup with the margin given (in the Liberty's
 #      unit of time, ps for ASAP7) by VT swaps only.
 #   3. Every changed cell is compared with its old master: same size, same
@@ -24,6 +25,7 @@
 # It is run through ORFS's "run" target, so the caller checks that the swap
 # file was written and the log has "jre eco: written".
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_load.tcl]
 
 proc jre_eco_env { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -33,19 +35,11 @@ proc jre_eco_env { name } {
 }
 
 set eco_in [jre_eco_env JRE_ECO_IN]
-set eco_sdc [jre_eco_env JRE_ECO_SDC]
 set eco_out [jre_eco_env JRE_ECO_OUT]
 set setup_margin [jre_eco_env JRE_ECO_SETUP_MARGIN]
 file delete -force $eco_out $eco_out.swaps
 
-if { [file dirname [file normalize $eco_in]] ne [file dirname [file normalize $eco_sdc]] } {
-  error "jre eco: the database and its SDC must lie in one folder"
-}
-set eco_results $::env(RESULTS_DIR)
-set ::env(RESULTS_DIR) [file dirname [file normalize $eco_in]]
-load_design [file tail $eco_in] [file tail $eco_sdc]
-set ::env(RESULTS_DIR) $eco_results
-set_propagated_clock [all_clocks]
+jre_eco_load $eco_in
 set block [ord::get_db_block]
 
 proc jre_eco_slacks { when } {
@@ -81,6 +75,7 @@ proc jre_eco_shape { master } {
 }
 
 jre_eco_extract
+jre_eco_constraints
 jre_eco_slacks "before"
 
 set masters [dict create]
