@@ -54,4 +54,9 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-26  jre_top, aim 185 ps    global route     +2.5 grt              +10.0     0                3,861 hold buffers          clean make signoff at 10348f5
 2026-12-26  jre_top (601007f)      global route     +0.8 grt              +9.8      0                5,235 hold buffers          clean make signoff at 10348f5
 2026-12-26  jre_top (601007f)      detailed route   +0.8 grt              +9.8      0         3      28,783 cells, 34.6 GB       clean make signoff at 10348f5
+2026-12-26  jre_top, 601007f       ECO hold round                         +5.2                0      3 route viol. taken up      make signoff at 9322639, 83b6ef8
+2026-12-26  jre_bank (83b6ef8)     sign-off run     +129.6      0         +7.2      0         0      14,522 cells, PASS          make signoff at 9322639, 83b6ef8
+2026-12-26  jre_top (83b6ef8)      detailed route   +0.8 grt              +9.8      0         3      28,783 cells, 34.6 GB       make signoff at 9322639, 83b6ef8
+2026-12-26  jre_top (83b6ef8)      ECO hold round                         -5.2                0      21 hold buffers, 44 nets    make signoff at 9322639, 83b6ef8
+2026-12-26  jre_top (83b6ef8)      sign-off run     +49.1       0         +5.8      0         0      28,804 cells, PASS          make signoff at 9322639, 83b6ef8
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================
