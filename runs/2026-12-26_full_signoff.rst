@@ -171,3 +171,82 @@ clock mean, skew, slew         225.8 ps, 32.6 ps, 27.7 ps   425.8 ps, 107.8 ps, 
 
 The top's drc took 1,910 s on 14 jobs (312 windows), where the two-job
 preview took 9,678 s. The whole top run took about 30 minutes.
+
+Own checks
+----------
+
+Run by make signoff after the two sign-off runs, on the same databases.
+make signoff ended at 16:11 with ``own checks failed: check-clock-tree
+gate-bench-bad`` (second make 2 h 43 min 25 s, peak 17.1 GB by
+``/usr/bin/time``; with the first, 6 h 15 min from the empty folder):
+
+==========================  ======  ==============================================================
+check                       result  figures
+==========================  ======  ==============================================================
+scan-sim-bank               pass    8 chains shifted through
+scan-sim-top                pass    68 chains (4 at the top, 8 in each bank)
+four-state                  pass    8 control bits (bank), 13 (top) known 400 cycles after reset
+gate-bench                  pass    latency 7 cycles, 1980 and 794 records per kcycle
+check-slvt                  pass    bank 5.1 % (739 of 14,522), top 2.4 % (700 of 28,804)
+check-passthrough           pass    every pass-through bit through exactly 2 clk_pt flops
+check-clock-tree            fail    top clk_core insertion 533.4 ps at the slow corner (limit 500)
+check-bank-utilization      pass    51.8 % (47 to 52 %)
+check-ir-sum                pass    VDD 0.688 + 0.732 = 1.42 %, VSS 0.488 + 0.727 = 1.22 %
+check-flat-timing           pass    setup +6.3 ps (slow, func), hold +5.8 ps (fast)
+check-withdrawn             pass    134 files and 13 hand-off views, none with the shape
+bad cases                   fail    gate-bench-bad did not build (below); every other bad case failed
+==========================  ======  ==============================================================
+
+The clock tree check, in full for the top at the slow corner: skew 113.7 ps
+(limit 125) from ``u_dispatch.dsp_rec0[40]`` at 419.7 ps to
+``u_evict_merge2.south_held`` at 533.4 ps; the banks' pins at 243.9 to
+261.6 ps, their flops and SRAMs 358.6 to 499.6 ps; the top's flops average
+453.1 ps. At the fast corner every item passes (insertion 384.1 ps, skew
+94.5 ps). The clock path of ``u_evict_merge2``'s registers in sign-off's
+own parasitics (a probe on the preview's database, which has the same tree):
+trunk and column to 156.5 ps, the column's tap 55.4 ps, five delay buffers
+of the tap 88.1 ps, the gate tap's tree 70.9 ps, and a clock split buffer
+(BUFx24 on a long wire) 76.1 ps to 447.0 ps at ``skid_valid``. The delay
+buffers aim the top's registers 25 ps ahead of the banks' output flops,
+which sit 210 ps behind a bank's pin. Meeting 500 ps needs the top's tree
+stage changed (earlier bank pins, or shorter split wires); it stays in
+signoff/pending as ``top_clock_tree``.
+
+The flat timing's worst setup path at the slow corner runs from a bank's
+``u_flush.ready`` to ``u_replay_ctrl.phase[2]`` at +6.3 ps, where sign-off
+of the top with the bank's Liberty view reads +49.1 ps; the cause of the
+difference was not looked into in this run. The hold figures agree
+(+5.8 ps at the fast corner both ways).
+
+The gate-level bench's bad case did not reach its verdict: its build
+stopped on ``Vjre_bank___024root.h:5: error: unterminated #ifndef``. The
+build log shows the bank block verilated twice (two ``verilator -f
+.../Vjre_bank__hierMkArgs.f`` lines), and the same two lines stand in the
+passing gate-bench's log. Verilator 5.046's hierarchical makefile
+(``Vjre_tb_hier.mk``) gives that verilation one rule with two targets,
+``Vjre_bank/jre_bank.sv Vjre_bank/Vjre_bank.mk``; under ``-j 4`` make can run
+such a recipe once for each target at the same time, and here the bank's
+library began to compile while the second run rewrote its header. The
+project's build is not mended yet. ``make gate-bench-bad``, run again
+alone at 83b6ef8 on the same databases (a second clone with ``build``
+linked to the run's folder, 16:05 to 16:17), built in 655 s, again with
+the bank block verilated twice, and failed as it should: the latency run
+on its bound (10 cycles, at most 9), the verdict and the port check on
+their spoiled inputs.
+
+Hand-off views
+--------------
+
+``make handoff`` ran in the clone after the top's sign-off (``env -i`` as
+above, 15:10 to 15:18): build/handoff with each view of both levels, the
+manifest naming commit 83b6ef8 with no local changes, and every view read
+back (``handoff-check``).
+
+Open after this run
+-------------------
+
+- The top's clock insertion at the slow corner (above).
+- Release 1.0: ``make release`` was not run; its release bars allow nothing
+  open, and the clock insertion is open.
+- The top's hold buffers: 5,256 of its 28,804 cells.
+- The ECO swaps' setup check reads the slack before the swap.

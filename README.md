@@ -12,59 +12,71 @@ checks, the dispatcher, the write master, the AXI4-Lite registers on the
 The core runs at 800 MHz on ASAP7, on the memory release that withdraws the
 256x128 SRAM.
 
-![jre_top routed, fifth pass](doc/images/top_routed.png)
+![jre_top routed at 83b6ef8](doc/images/top_routed.png)
 
-*jre_top as routed in the fifth pass (`make picture-top`): the eight bank
-outlines with their seven SRAMs each along the edge away from the spine, the
-spine across the middle, and the pass-through fence where the middle channel
-crosses it.*
+*jre_top as routed by make signoff at 83b6ef8 (`make picture-top`): the
+eight bank outlines with their seven SRAMs each along the edge away from the
+spine, the spine across the middle, and the pass-through fence where the
+middle channel crosses it.*
 
 ## Status
 
-**Not signed off.** The figures below name their run. `make signoff` was
-started on a clean checkout of 10348f5 with an empty build folder
-(runs/2026-12-26_clean_signoff.rst). Its bank, rebuilt from synthesis with
-a BUFx4 to BUFx12f clock tree and a 10 ps hold margin, routed with no
-violation, passes its clock tree check at both corners and the utilization
-check (51.8 %), and its sign-off run failed only on a pending row that no
-longer held; with the row removed (07293a9) the same databases give
-`SIGNOFF PASS jre_bank: 27 passed`. The top's detailed router stopped
-making progress at 89 violations, all on the clock trunk's wires, whose
-double width is not in M4 to M7's width tables; that run was stopped. The
-trunk now keeps its layers' width with double spacing (601007f), and the
-top aims its registers 25 ps ahead of the bank's output flops (ef77b05),
-which cut the tree stage's hold buffers from 5,369 to 3,490. The top was
-then rebuilt on the same bank to global route (no overflow, setup +0.8 ps,
-5,235 hold buffers after repair) and routed in 1 h 30 min on ten threads
-(peak 34.6 GB, nothing beside it), ending its 30 passes with 3 violations:
-M3 spacing between VSS and two scan-enable nets at the die's west and east
-edges. The ECO stage's extraction of it read setup +29.7 ps and hold
--3.5 ps; the ECO's hold round (12 buffers), the sign-off run and the own
-checks on it are not done.
-The last whole `signoff run` of the top is still the fifth pass's:
-`SIGNOFF OPEN jre_top: 27 passed; open: routing, lvs`, on the old trunk,
-abstract and bank. The pending list is
-signoff/pending; the runs are in runs/index.rst.
+**Both levels pass the signoff command; the design is not signed off as a
+whole**, because one of the project's own checks still fails: the top's
+clock insertion at the slow corner is 533.4 ps against 500 ps
+(`top_clock_tree` in signoff/pending). Release 1.0 is not made.
+
+`make signoff` ran on a clean clone with an empty build folder and CI's
+environment: started at 9322639, stopped when the top's ECO began, and
+started again on the same folder at 83b6ef8, which changes only the ECO's
+scripts, so every earlier stage was kept by content
+(runs/2026-12-26_full_signoff.rst):
+
+- `SIGNOFF PASS jre_bank: 27 passed` (setup +129.6 ps, hold +7.2 ps,
+  29.96 mW, IR 0.69 %).
+- `SIGNOFF PASS jre_top: 28 passed` (setup +49.1 ps, hold +5.8 ps,
+  252.12 mW, IR 0.73 %, no router violation, drc and lvs clean; the
+  `die_area_um2` goals pass).
+- Own checks: scan shift (bank and top), four-state, the gate-level bench
+  on both routed netlists (latency 7, 1980 and 794 records per kcycle),
+  SLVT, pass-through stages, bank utilization (51.8 %), summed IR (1.42 %
+  VDD, 1.22 % VSS), flat timing (setup +6.3 ps, hold +5.8 ps) and the
+  withdrawn shape pass; the clock tree check fails on the top's insertion
+  at the slow corner. Of the bad cases, the gate-level bench's failed to
+  build in that run: Verilator's hierarchical makefile verilated the bank
+  block twice at once and the compiler read a half-written header. Run
+  again alone on the same databases at 83b6ef8, it built and failed on the
+  late commit as it should. Every other bad case failed as it should.
+- `make handoff` wrote and read back the views of both levels from these
+  databases (commit 83b6ef8).
+
+The top's router leaves three M3 spacing violations between VSS and two
+scan-enable nets; the ECO stage now routes the nets of the route's report
+again with its hold buffers (9322639) and ends with none. The ECO also
+reads the port budgets as the signoff command does (83b6ef8): before, it
+judged input hold about 10 ps too well, and a preview of the top's sign-off
+found one stream input 0.9 ps short. The pending list is signoff/pending;
+the runs are in runs/index.rst.
 
 ## Targets
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | clk_core, clk_ctl, clk_pt | 800, 400, 1000 MHz; setup uncertainty 35, 60, 30 ps; hold 10 ps | as constrained | both SDCs, every sign-off run |
-| port budgets | the specification's table (s_axis_ 500 ps, m_axi_ 625/550 ps, s_axil_ 1125 ps, pass-through 500 ps) | met at both levels | bank sign-off run on the bank of 10348f5 (at 07293a9), top sign-off run of the fifth pass |
-| modes | func and shift, each timed at SS and FF (TT for power) | setup +129.6 ps, hold +7.2 ps (bank); setup +50.3 ps, hold +8.6 ps (top, fifth pass) | the same runs |
-| scan chains | 8 per bank, 4 at the top, every flop but synchronizers | 8 x 443 to 444 (bank), 4 x 1,528 to 1,529 (top); shift simulation through all 68 chains | `make check-floorplan-bank` at 6903913; `scan-sim-top`, fifth pass |
-| SLVT share | at most 28 % | bank 3.4 %, top 1.9 % | `make check-slvt`, fifth pass |
-| bank utilization, aspect | near 52 %, 2.5:1 | 51.8 % (check 47 to 52 %), 189.05 x 76.68 um | `scripts/check_utilization.tcl` on the bank of 10348f5 |
-| outline goals | bank 14,500 um2, top 149,000 um2 | 14,497 um2; 148,790 um2 (815.2 x 182.52 um) | bank sign-off run on the bank of 10348f5; top floorplan |
+| port budgets | the specification's table (s_axis_ 500 ps, m_axi_ 625/550 ps, s_axil_ 1125 ps, pass-through 500 ps) | met at both levels | both sign-off runs of make signoff at 83b6ef8 |
+| modes | func and shift, each timed at SS and FF (TT for power) | setup +129.6 ps, hold +7.2 ps (bank); setup +49.1 ps, hold +5.8 ps (top) | the same runs |
+| scan chains | 8 per bank, 4 at the top, every flop but synchronizers | 8 x 443 to 444 (bank), 4 x 1,528 to 1,529 (top); shift simulation through all 68 chains | `make check-floorplan-bank`; `scan-sim-bank`, `scan-sim-top` in make signoff at 83b6ef8 |
+| SLVT share | at most 28 % | bank 5.1 % (739 of 14,522), top 2.4 % (700 of 28,804) | `check-slvt` in make signoff at 83b6ef8 |
+| bank utilization, aspect | near 52 %, 2.5:1 | 51.8 % (check 47 to 52 %), 189.05 x 76.68 um | `check-bank-utilization` in make signoff at 83b6ef8 |
+| outline goals | bank 14,500 um2, top 149,000 um2 | 14,497 um2; 148,787 um2 (815.2 x 182.52 um) | both sign-off runs at 83b6ef8 (goals) |
 | channels, spine | 12 um, 28 um | as placed | `make check-floorplan-top` (CI) |
 | pin edges, layers | bank pins on the spine edge, M1 to M6 in a bank, M7 at the top, M8 and M9 power | as placed | `make check-floorplan-bank`, `check-floorplan-top` (CI) |
 | bank abstract | every bank layer blocked over the outline | M1 to M6 blocked over 189.054 x 76.68 um | `scripts/check_abstract.py` in the views rule |
-| clock tree, bank | insertion 250 ps, skew 125 ps, SRAM lead 0 to 125 ps, no SRAM input behind a hold buffer | 238.0 / 138.7 ps, 35.7 / 20.3 ps, 82.6 to 110.4 / 34.1 to 59.1 ps, none (slow / fast) | the clock tree check's script on the bank of 10348f5 |
-| clock tree, top | insertion 500 ps, skew 125 ps | 633.8 ps; 183.4 / 137.0 ps (miss) | `check-clock-tree`, fifth pass |
-| IR drop | 1.0 % bank, 1.5 % top, 2.5 % summed per rail | bank 0.69 % (4.8 mV); top 0.81 % / 0.86 %; summed 1.54 % / 1.53 % with the fifth pass's bank (0.72 %), not run on the new bank (estimates) | bank sign-off run on the bank of 10348f5; top sign-off run and `check-ir-sum` of the fifth pass |
-| placed cells, SRAMs | about 177,000 cells, 56 SRAMs | 14,522 per bank (730 hold buffers) and 28,783 at the top (5,235 hold buffers, at global route): 144,959 in all without taps, fill and decap, 162,807 with taps; 56 SRAMs | bank of 10348f5 (sign-off's count), top at 601007f at global route (runs/2026-12-26_clean_signoff.rst) |
-| commit latency | at most 9 cycles | 7 | `make gate-bench` on both routed netlists, fifth pass (runs/2026-12-25_gate_bench.rst) |
+| clock tree, bank | insertion 250 ps, skew 125 ps, SRAM lead 0 to 125 ps, no SRAM input behind a hold buffer | 238.0 / 138.7 ps, 35.7 / 20.3 ps, 82.6 to 110.4 / 34.1 to 59.1 ps, none (slow / fast) | `check-clock-tree` in make signoff at 83b6ef8 |
+| clock tree, top | insertion 500 ps, skew 125 ps | 533.4 / 384.1 ps (miss at slow); 113.7 / 94.5 ps | `check-clock-tree` in make signoff at 83b6ef8 |
+| IR drop | 1.0 % bank, 1.5 % top, 2.5 % summed per rail | bank 0.69 % / 0.49 % (VDD / VSS); top 0.73 % / 0.73 %; summed 1.42 % / 1.22 % (estimates) | both sign-off runs and `check-ir-sum` in make signoff at 83b6ef8 |
+| placed cells, SRAMs | about 177,000 cells, 56 SRAMs | 14,522 per bank (730 hold buffers) and 28,804 at the top (5,256 hold buffers): 144,980 in all without taps, fill and decap, 162,828 with taps (1,285 a bank, 7,568 at the top); 56 SRAMs | sign-off's count in both runs at 83b6ef8 |
+| commit latency | at most 9 cycles | 7 | `gate-bench` on both routed netlists (the top's with eight of the bank's) in make signoff at 83b6ef8 |
 | sequential throughput | at least 1975 records per kcycle | 1980 | the same run |
 | uniform-random throughput | at least 500 records per kcycle | 794 | the same run |
 | withdrawn fakeram_256x128 | none in any netlist, DEF, GDS or view | none | `make check-withdrawn` (CI, make signoff, hand-off views) |
@@ -87,19 +99,27 @@ fakeram_256x128 view (`make platform`).
 
 ## Open
 
-- Top: 3 router violations left at 601007f (`jre_top:routing`); the ECO
-  stage must take up violations that predate it. Then the ECO, the sign-off
-  run and the routed clock tree check (review row C-1 expects the insertion
-  near 500 ps: a bank's pin near 260 ps and its latest flop 238 ps later;
-  `top_clock_tree`). The old `jre_top:lvs` row (a short in the bank's old
-  abstract strip) is removed; the new top has not been traced.
-- Top hold buffers: 5,235 at global route, 18 % of the top's cells, most of
-  them on links with a few ps of hold short after the tree (the tree
-  stage's estimate put 3,490 there; global routing's wires moved arrivals
-  by a few ps and repair added 1,745).
-- A `make signoff` on a clean checkout at one commit that ends with both
-  levels signed off and every own check passing has not run yet: the run at
-  10348f5 was stopped at the top's detailed route.
+- Top clock insertion: 533.4 ps at the slow corner at
+  `u_evict_merge2.south_held` (limit 500 ps; skew passes at 113.7 ps slow,
+  94.5 ps fast), `top_clock_tree`. The top's registers are aimed 25 ps
+  ahead of the banks' output flops, which sit about 210 ps behind a bank
+  pin reached at 244 to 262 ps, so the top's flops average 453 ps; the
+  latest hang on clock split buffers over long wires (76 ps in one stage)
+  behind 88 ps of tap delay buffers. A fix changes the top's tree stage and
+  reruns the top from there.
+- Release 1.0 (`make release`) waits for the clock insertion above: the
+  release bars allow nothing open.
+- Top hold buffers: 5,256, 18 % of the top's cells, not a few percent. The
+  tree stage puts 3,490 there; global route's repair adds 1,745 for links a
+  few ps inside its 10 ps margin, since the routed hold came out up to
+  13 ps worse than its estimate at 601007f.
+- The ECO's threshold-voltage swaps check 20 ps of setup at a cell's output
+  before the swap, not after it: in this run they took the ECO's own setup
+  figure from +42.0 to +10.0 ps (sign-off +49.1 ps).
+- The gate-level builds use Verilator's hierarchical mode, whose generated
+  makefile gives the bank block's verilation a rule with two targets; under
+  `-j 4` it can run twice at once (seen in both builds of this run, and
+  fatal in one). Not mended yet.
 - Mutant survivors 18, 20 and 95 are out of reach with the stimulus that the
   specification allows (runs/2026-12-25_mutant_tests.rst).
 
