@@ -65,7 +65,7 @@ Cause found in the preview: the ECO's port budgets (83b6ef8)
 -------------------------------------------------------------
 
 The port budgets count from the register nearest the mean clock arrival
-(``at_mean_arrival`` of the signoff command's SDC helper), chosen when the
+(``at_mean_arrival`` of the signoff command's SDC procedures), chosen when the
 SDC is read. The ECO read the SDC that the flow wrote, ``6_final.sdc``,
 which names the register chosen at the tree stage on placement parasitics:
 ``u_csr.lat_count[17]``. With the routed parasitics at the fast corner its
