@@ -364,28 +364,31 @@ the hold itself.
 Core clock trunk
 """"""""""""""""
 
-``clk_core`` enters at the middle of the south edge and runs to the centre of
-the spine, where it drives two buffers, one at each edge of the pass-through
-fence, which takes no other cell. Each drives its half: 100 um east or west to
-a repeater, and another 100 um to a driver for each bank column. With one
-centre buffer, legalized to the fence's east edge, the west half ran about
-14 um longer and its column drivers were clocked 11 ps after those of the
-east (make signoff at 9322639 and 83b6ef8). With two, the routed trunk of
-c20e8d4 came about 20 ps later at every bank pin, because the port's
-driving cell drives both centre buffers and the trunk's wires run on M2 and
-M4, so the trunk's arrangement is still open. The drivers stand in pairs in the
-channels at about x = 207 and 609 um, and each feeds, about 100 um further
-along the spine at the middle of its column, three kinds of load: the clock buffers
-of the column's two banks, a tap for the top's free registers of that column
-and a tap for the column's clock gates. The tree builder builds only below the taps and the
+``clk_core`` enters at the middle of the south edge and runs to the centre
+of the spine, where it drives one buffer. That buffer is a member of the
+pass-through fence's group and stands at the fence's centre. It drives both
+halves: 100 um east or west to a repeater, and another 100 um to a driver
+for each bank column. Outside the fence's group, one centre buffer placed at
+the centre was legalized to the fence's east edge, and the west half ran
+about 14 um longer and its column drivers were clocked 11 ps after those of
+the east (make signoff at 9322639 and 83b6ef8). Two centre buffers, one at
+each edge of the fence, brought every bank pin about 20 ps later in c20e8d4,
+because the port's driving cell then drives both. The clock nets above the
+leaves, the trunk among them, route on M5 to M7, where the trunk takes M6:
+in c20e8d4 the trunk's wires ran on M2 and M4 in pieces of about 4 um joined
+by vias, and M6 has about 60 % of M4's resistance per um and a quarter of
+M2's. The drivers stand in pairs in the channels at about x = 207 and 609
+um, and each feeds, about 100 um further along the spine at the middle of
+its column, three kinds of load: the clock buffers of the column's two
+banks, a tap for the top's free registers of that column and a tap for the
+column's clock gates. The tree builder builds only below the taps and the
 gates. The trunk's buffers are SLVT BUFx24 (34 to 41 ps a stage at the slow
-corner against 43 to 51 ps for LVT), and its wires have twice the spacing
-of their layers and are kept from repair. They keep their layers' width,
-since M4 to M7 allow only the widths of their width tables and rectangles
-only, and at twice the width the detailed router stopped on 89 violations
-on the trunk's nets. On the fifth routed top
-the trunk ran on M4 at default width, and 120 to 140 ps of the 335 ps to a
-bank's clock pin was wire.
+corner against 43 to 51 ps for LVT), and its wires have twice the spacing of
+their layers and are kept from repair. They keep their layers' width, since
+M4 to M7 allow only the widths of their width tables and rectangles only,
+and at twice the width the detailed router stopped on 89 violations on the
+trunk's nets. On the fifth routed top the trunk ran on M4 at default width,
+and 120 to 140 ps of the 335 ps to a bank's clock pin was wire.
 
 A bank's flops arrive at its clock pin's latency plus the bank's own
 insertion. The top therefore hangs the banks one level above its own taps,
@@ -403,10 +406,12 @@ check's own script, and the top's tree stage reads them from there. On a
 trial of the tree stage balanced to
 the full mean, the top's registers came about 20 ps after the banks' flops,
 and the eviction outputs of the banks into the merge stages took 3,400 more
-hold buffers. The trunk brings a bank's clock pin to about 275 ps at the slow
-corner, and the bank's latest flop follows about 247 ps later, so the top's
-500 ps insertion limit is met only with the top's latest register no later
-than the banks' and with about 20 ps less in the trunk than the trial gave.
+hold buffers. The bank's latest flop follows its clock pin by about 238 ps
+at the slow corner, so the top's 500 ps insertion limit leaves the trunk
+about 260 ps to the banks' pins. The global route's estimate on the placed
+top of c20e8d4 with this trunk gave 239.0 to 245.1 ps (293.1 to 306.0 ps
+with two centre buffers and the trunk on M4), and the top's registers 424.6
+to 486.8 ps.
 
 Below a register tap the tree builder hangs a small group of registers that
 stands apart on the nearest branch of its tree, however far. The tree stage

@@ -77,30 +77,30 @@ foreach iterm [$root getITerms] {
 }
 
 # TRUNK
-# The centre of the spine lies in the pass-through fence, which takes no
-# other cell. One centre buffer placed there was legalized to the fence's
-# east edge (413.4 um against 407.6 um) in make signoff at 9322639 and 83b6ef8, so the
-# west half of the trunk ran about 14 um longer: the column drivers of the
-# west were clocked 11 ps after those of the east, and the latest bank's
-# flops at 499.6 ps, against the 500 ps insertion limit. The port therefore
-# drives two centre buffers, one at each edge of the fence, and each drives
-# its own half.
+# The centre of the spine lies in the pass-through fence. One centre buffer
+# outside the fence was legalized to its east edge (413.4 um against 407.6
+# um) in make signoff at 9322639 and 83b6ef8, so the west half of the trunk
+# ran about 14 um longer and its column drivers were clocked 11 ps after
+# those of the east. Two centre buffers, one at each edge of the fence
+# (c20e8d4), loaded the port's driving cell twice and brought every bank
+# pin about 20 ps later. So the one centre buffer joins the fence's group
+# and is placed at the fence's centre, where the legalizer keeps it inside
+# the fence, next to the pass-through cells (the fence is about 60 % full),
+# and the two halves start from the same point.
 jre_trunk_net $root
 set fence [$block findRegion pass_through]
-if { $fence eq "NULL" || [llength [$fence getBoundaries]] != 1 } {
-  jre_fail trunk "no pass_through region of one box"
+set fence_group [$block findGroup pass_through]
+if { $fence eq "NULL" || [llength [$fence getBoundaries]] != 1 || $fence_group eq "NULL" } {
+  jre_fail trunk "no pass_through region of one box with its group"
 }
 set fence_box [lindex [$fence getBoundaries] 0]
-set centre_west_x [expr { [$fence_box xMin] - [$master getWidth] }]
-set centre_east_x [$fence_box xMax]
+set centre_x [expr { ([$fence_box xMin] + [$fence_box xMax] - [$master getWidth]) / 2 }]
 set west_x [expr { ([lindex $taps_x 0] + [lindex $taps_x 1]) / 2 }]
 set east_x [expr { ([lindex $taps_x 2] + [lindex $taps_x 3]) / 2 }]
-set centre_west [jre_trunk_buffer $block $master clk_core_trunk_centre_west $centre_west_x $spine_y $root]
-set centre_east [jre_trunk_buffer $block $master clk_core_trunk_centre_east $centre_east_x $spine_y $root]
-set west [jre_trunk_buffer $block $master clk_core_trunk_west [expr { ($centre_west_x + $west_x) / 2 }] $spine_y \
-  $centre_west]
-set east [jre_trunk_buffer $block $master clk_core_trunk_east [expr { ($centre_east_x + $east_x) / 2 }] $spine_y \
-  $centre_east]
+set centre [jre_trunk_buffer $block $master clk_core_trunk_centre $centre_x $spine_y $root]
+$fence_group addInst [$block findInst clk_core_trunk_centre]
+set west [jre_trunk_buffer $block $master clk_core_trunk_west [expr { ($centre_x + $west_x) / 2 }] $spine_y $centre]
+set east [jre_trunk_buffer $block $master clk_core_trunk_east [expr { ($centre_x + $east_x) / 2 }] $spine_y $centre]
 
 # Each column has its own driver, so that a driver's net spans 100 um and
 # not the 200 um of two columns, and on it three kinds of load: the tap of

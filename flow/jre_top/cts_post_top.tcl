@@ -619,3 +619,16 @@ estimate_parasitics -placement
 puts "jre cts: [llength $joined] repair cells joined the pass-through fence, which holds [llength [$group getInsts]] cells"
 report_worst_slack -max
 report_worst_slack -min
+
+# TRUNK CENTRE
+set centre [$block findInst clk_core_trunk_centre]
+set west [$block findInst clk_core_trunk_west]
+set east [$block findInst clk_core_trunk_east]
+if { $centre eq "NULL" || $west eq "NULL" || $east eq "NULL" } {
+  jre_fail cts "the trunk's centre buffer or repeaters are missing"
+}
+set centre_x [lindex [$centre getLocation] 0]
+set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+puts [format "jre cts: trunk centre buffer at x %.3f um, %.3f um to the west repeater and %.3f um to the east" \
+  [expr { $centre_x / $dbu }] [expr { ($centre_x - [lindex [$west getLocation] 0]) / $dbu }] \
+  [expr { ([lindex [$east getLocation] 0] - $centre_x) / $dbu }]]

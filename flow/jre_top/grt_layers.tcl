@@ -8,8 +8,22 @@
 # still 728 over the north banks once each pin had a column of its own; M9
 # on top with no capacity on M8 and M9 gave none. So global routing gets M9
 # as its top layer and no capacity on M8 and M9, which keeps every signal on
-# M2 to M7, and the detailed router is held to M7 in drt_layers.tcl.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M9
+# M2 to M7, and the detailed router is held to M7 in drt_prepare.tcl.
+#
+# The clock nets above the leaves (the trunk, the column drivers' nets to
+# the taps and the banks' clock buffers, and the inner nets of the trees
+# below the taps) route on M5 to M7: the global router keeps a clock net to
+# this range when it drives no register's clock pin. The nets from the
+# banks' clock buffers to their pins are leaves, because the bank's timing
+# view marks clk_core as a register clock, and take the signal layers. The
+# platform sets M4 to M7 at the floorplan, and in make signoff at c20e8d4 the
+# trunk's nets got M4 guides and were routed on M2 to M5 in pieces of about
+# 4 um joined by vias: 100 um of the west half to a column driver took 31.7
+# ps of wire against 21.0 ps at 83b6ef8 (runs record of the top's clock
+# insertion). The trunk runs east to west, so it takes M6, which has about
+# 60 % of M4's resistance per um and a quarter of M2's in the platform's
+# layer table.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M9 -clock M5-M7
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_global_routing_layer_adjustment M8 1.0
 set_global_routing_layer_adjustment M9 1.0
