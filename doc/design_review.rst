@@ -15,6 +15,10 @@ Rows C-8 to C-15 come from a second such reading, after the top's tree stage
 was changed (two centre buffers, far-sink groups fed from the register taps,
 clock gates hung on their nearest gate tap, balancing in rounds). That
 reader also had the top's tree scripts and the commit message of the change.
+Rows C-16 to C-22 come from a third reading, after the trunk went back to one
+centre buffer, now inside the pass-through fence, and the clock nets above
+the leaves were given M5 to M7. That reader had the trunk and global routing
+scripts and read the databases of make signoff at c20e8d4.
 
 The covering runs are named as in the specification, section Test plan: the
 testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
@@ -420,4 +424,76 @@ testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
        west half's lag.
      - Both cite make signoff at 9322639 and 83b6ef8, one run restarted at
        its ECO.
+     - none
+   * - C-16
+     - serious
+     - The platform already gave clock nets M4 to M7 at the floorplan, so the
+       trunk of c20e8d4 had M4 guides, and the detailed router still cut its
+       nets into pieces on M2 to M5 (``clk_core_trunk_west_net``: 11 M2, 49
+       M3, 50 M4 and 18 M5 segments). M5 to M7 in global routing does not
+       by itself keep the detailed router on M6. The estimate without the
+       new range (293.1 to 306.0 ps at the banks' pins) was taken with M4
+       to M7, not with no range.
+     - The global routing script names the platform's range. The routed
+       top of the next make signoff shows the trunk's layers.
+     - the run record's trunk layers, ``check-clock-tree``
+   * - C-17
+     - moderate
+     - No figure showed the limit met. The one estimate with the new range
+       was taken with two centre buffers (bank pins 265.6 to 272.7 ps, with
+       the bank's 238.0 ps 503.6 to 510.7 ps).
+     - On the placed top of c20e8d4 with this trunk, the global route's
+       estimate gave the banks' pins 239.0 to 245.1 ps (483.1 ps at the
+       latest bank flop) and the top's registers up to 486.8 ps.
+     - ``check-clock-tree``
+   * - C-18
+     - moderate
+     - The tree stage balances on placement's estimate, with clock wires at
+       M5's resistance. Routed on M6 at double spacing the inner tree nets
+       are faster, while a bank's delay after its pin is fixed in its view,
+       so the top's groups may land early against the banks by different
+       amounts, and clk_ctl, a chain of cells, may trail clk_core at the
+       slow corner.
+     - None in the stage. On the trial, the repair after global route took
+       1 hold buffer (1,217 before).
+     - ``check-clock-tree`` (clk_ctl against clk_core), ``hold-classes``,
+       sign-off timing
+   * - C-19
+     - moderate
+     - M6 is the only horizontal layer of the clock range, and the spine's
+       long wires already use it. Every tree buffer and clock gate now needs
+       a via stack to M5.
+     - None. The trial's global route had no overflow, with M6 at 12.70 %
+       of its capacity (11.89 % before).
+     - the global route's congestion report, the detailed router's
+       violations
+   * - C-20
+     - minor
+     - The bank's timing view marks ``clk_core`` as a register clock, so the
+       nets from the banks' clock buffers to their pins are leaves and take
+       the signal layers, while the text said they route on M5 to M7. The
+       tree stage's common script still says that the views mark no pin as
+       a clock.
+     - The global routing script's comment is corrected. The common script
+       is an input of the bank's tree stage and is left as it is until the
+       bank is built again.
+     - none
+   * - C-21
+     - minor
+     - Nothing keeps the centre buffer's spot in the fence free or reports
+       where it lands. The fence is 60 % full, and the row at the spine's
+       middle has a gap of 2.8 um for the 1.62 um buffer.
+     - The tree stage prints the buffer's position and its distance to each
+       repeater (406.728 um, 100.06 and 100.82 um on the trial). The spot
+       is not reserved.
+     - the tree stage's log
+   * - C-22
+     - minor
+     - The specification said that one buffer was placed outside the fence,
+       the global routing script named a file that does not exist, and the
+       clock layer range is set in two places (M4 to M7 by the platform,
+       M5 to M7 in the global routing script). The placed top's congestion
+       probe keeps the platform's range.
+     - The wording and the file name are corrected, and the global routing
+       script says that it replaces the platform's range.
      - none

@@ -100,9 +100,9 @@ repair_timing -setup -setup_margin $setup_margin -sequence $sequence -skip_last_
 # at any corner are mended by swaps too: on each such path, from its
 # endpoint back, the first cell of the data path that has a slower threshold
 # voltage (SL to L, L to R) and keeps JRE_ECO_HOLD_SETUP_KEEP ps of setup
-# slack at its output gets it, one cell a path and round, for at most 20
-# rounds. The launching flop counts; macros do not, and clock cells never
-# lie on a data path. The top's ECO sets it (TOP_ECO_SWAP_HOLD_MARGIN in
+# slack at its output with the slower cell in place gets it, one cell a path
+# and round, for at most 20 rounds. The launching flop counts; macros do
+# not, and clock cells never lie on a data path. The top's ECO sets it (TOP_ECO_SWAP_HOLD_MARGIN in
 # mk/flow_top.mk); on the bank's signed-off database, with a 25 ps margin as a trial,
 # it took the worst hold from 10.1 to 20.0 ps in 2,298 swaps and setup from
 # 96.6 to 73.6 ps (runs record of the top's fourth pass).
@@ -138,6 +138,7 @@ proc jre_eco_hold_swaps { margin setup_keep } {
     set count [llength $ends]
     set ends {}
     set changed 0
+    set undone 0
     set done {}
     foreach outputs $paths {
       foreach name $outputs {
@@ -159,14 +160,24 @@ proc jre_eco_hold_swaps { margin setup_keep } {
         if { $new_master eq "NULL" } {
           continue
         }
+
+        # A swap that leaves less than the kept setup slack at the cell's
+        # output is undone, and the next cell of the path is tried.
         $inst swapMaster $new_master
+        set setup [get_property [get_pins $name] slack_max]
+        if { $setup eq "" || $setup < $setup_keep } {
+          $inst swapMaster $master
+          incr undone
+          continue
+        }
         dict set done [$inst getName] 1
         incr changed
         break
       }
     }
     incr swapped $changed
-    puts "jre eco: hold round $round, $count endpoints under $margin ps, $changed cells swapped to a slower threshold voltage"
+    puts "jre eco: hold round $round, $count endpoints under $margin ps, $changed cells swapped to a slower threshold voltage,\
+      $undone swaps undone for setup"
     if { $changed == 0 } {
       break
     }
