@@ -14,10 +14,10 @@ Every figure below names the run that gave it. The views of release 1.0 come
 from ``make signoff`` at commit c20e8d4 (run record of make signoff at 73d10a5
 and c20e8d4), in which both levels pass the signoff command but the project's
 clock tree check fails on ``clk_core``'s insertion (522.8 ps against 500 ps),
-so the design is not signed off. The clock insertion table below is from that
-run. Most other figures come from the top's fifth layout pass, built and
-checked by one ``make signoff`` at commit a784731 (run record of the top's
-fifth pass), and name it.
+so the design is not signed off. The clock insertion table below and the
+floorplan are from that run. Most other figures come from the top's fifth
+layout pass, built and checked by one ``make signoff`` at commit a784731 (run
+record of the top's fifth pass), and name it.
 
 Outline and pins
 ----------------
@@ -27,7 +27,7 @@ horizontal spine between the rows and plain channels between and beside the
 columns. North banks are placed R0 and south banks MX, so every bank's pin
 edge faces the spine.
 
-.. list-table:: Floorplan of the fifth pass
+.. list-table:: Floorplan (``make signoff`` at c20e8d4)
    :header-rows: 1
    :widths: 30 70
 
@@ -61,11 +61,11 @@ Every pin is 0.2 um deep and as wide as its layer's minimum wire.
      - ``s_axil_``, ``irq``, ``clk_ctl``, ``rst_ctl_n``, ``s_axis_``,
        ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 242
-     - M4 at a 0.532 um pitch, the ``s_axis_`` group centred on the spine
+     - M4 at a 0.537 um pitch, the ``s_axis_`` group centred on the spine
    * - east
      - ``m_axi_``
      - 201
-     - M4 at a 0.883 um pitch, centred on the spine
+     - M4 at a 0.892 um pitch, centred on the spine
    * - north
      - ``ptn_``, ``clk_pt``, ``rst_pt_n``
      - 276
@@ -117,7 +117,8 @@ each rail's bumps 50 um apart in x and y, the first VDD bump at (25, 25) um
 and every VSS bump 25 um east of a VDD bump, each on a 16 um pad. Every M9
 strap of the rail that runs under a pad is fed on the pad's centre line and
 6 um to either side, which gives 276 feed points on VDD and 288 on VSS
-(``make top-power-sources`` on the floorplan of the fifth pass). A chip whose
+(``make top-power-sources``, which writes them into the top's sign-off
+configuration). A chip whose
 bump map differs must run the top's drop analysis again with its own points.
 
 The specification's static drop limit of 2.5 % per rail is shared between the
@@ -190,11 +191,15 @@ uncertainty (35 ps on ``clk_core``, 60 ps on ``clk_ctl``) and hold uncertainty
 three ports run at 100 MHz and are timed together as synchronous clocks, so
 the tester drives them from one source with their edges aligned at the ports.
 
-The clock insertion delays inside the block are kept in the one table below.
-The top's clock trunk is still to be changed to close the ``clk_core``
-insertion miss of the project's clock tree check (522.8 ps against 500 ps at
-a bank's flop; skew passes at 90.5 ps slow and 65.0 ps fast), so these
-figures will change, and this table is the place to update them.
+The clock insertion delays inside the block are kept in the one table below,
+which gives the figures of the release 1.0 views. The top's clock trunk was
+changed after that run to close the ``clk_core`` insertion miss of the
+project's clock tree check (522.8 ps against 500 ps at a bank's flop). On the
+routed top of ``make signoff`` at 358c3d0, before its ECO, the check passed
+at 495.0 ps (slow) with the banks' clock pins at 235.4 to 257.0 ps and the
+top's registers at 417.7 to 473.3 ps, and skew at 77.2 ps (slow) and
+54.2 ps (fast). The views of that run are not yet built, so the table keeps
+the release's figures.
 
 .. list-table:: Clock insertion (``check-clock-tree`` and the top's sign-off run in ``make signoff`` at c20e8d4)
    :header-rows: 1
@@ -481,13 +486,11 @@ that the drop analysis takes the current along each strap. The top reaches
 the pins through the blockage and routes over the bank on M7 alone. Building
 the views fails on an abstract that leaves any strip of M1 to M6 open.
 
-The fifth pass was built on an earlier abstract, which blocked only the
-bank's core area and left a ring of 1.08 um open on M1 to M6 inside the
-outline. The top's router laid ``net21447`` on M6 in that ring at ``u_bank1``'s
-east edge and shorted the bank's VDD there, which is the open routing and LVS
-item above. The abstract now blocks the whole outline (commit df58266). No top
-has been built on it yet, and the next one has to start from its first stage,
-since the bank's views change.
+An earlier abstract blocked only the bank's core area and left a ring of
+1.08 um open on M1 to M6 inside the outline, where the top's router of the
+fifth layout pass shorted a net to a bank's VDD. The tops of make signoff at
+83b6ef8 and c20e8d4 are built on the present abstract, and each ended its
+ECO with no router violation.
 
 Estimates
 ---------
@@ -499,17 +502,20 @@ corner. These figures rest on that model and are estimates:
 - every setup and hold figure of a path through an SRAM, in the bank's
   sign-off and, through the bank's views, in the top's sign-off and in flat
   timing,
-- the hold repair at the SRAM inputs, about 7,900 hold buffers, which set the
-  routed bank's utilization of 56.2 % and its clock insertion of 296.4 ps,
-- the SRAM clock pins' lateness against the bank's flops in the clock tree
-  check, 53.7 ps (slow) to 59.7 ps (fast).
+- the SRAM clock lead, which stands in for hold buffers on the SRAM inputs
+  (the SRAMs are clocked 82.6 to 110.4 ps ahead of the bank's flops at the
+  slow corner and 34.1 to 59.1 ps at the fast corner, and no SRAM input is
+  behind a hold buffer), and with it the bank's 730 hold buffers, its
+  routed utilization of 51.8 % and its clock insertion of 238.0 ps (all in
+  make signoff at c20e8d4).
 
 The SRAM power is the specification's 1.5 mW per SRAM at one access per
 cycle, so these rest on it and are estimates as well:
 
-- the bank's 30.29 mW and the top's 254.98 mW at the workload,
+- the bank's 30.29 mW and the top's 254.98 mW at the workload (fifth
+  pass),
 - every static drop in section Power: 0.72 % and 0.67 % in a bank, 0.81 % and
-  0.86 % in the top, 1.54 % and 1.53 % summed.
+  0.86 % in the top, 1.54 % and 1.53 % summed (fifth pass).
 
 With a characterized memory the bank's timing at every corner, its hold
 repair and views, the top's timing, flat timing and clock tree check, and the

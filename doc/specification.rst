@@ -411,7 +411,9 @@ at the slow corner, so the top's 500 ps insertion limit leaves the trunk
 about 260 ps to the banks' pins. The global route's estimate on the placed
 top of c20e8d4 with this trunk gave 239.0 to 245.1 ps (293.1 to 306.0 ps
 with two centre buffers and the trunk on M4), and the top's registers 424.6
-to 486.8 ps.
+to 486.8 ps. Routed, the pins came at 235.4 to 257.0 ps and the latest
+bank flop at 495.0 ps, because the trunk's west half still changes between
+M5 and M6 (make signoff at 358c3d0, before the top's ECO).
 
 Below a register tap the tree builder hangs a small group of registers that
 stands apart on the nearest branch of its tree, however far. The tree stage

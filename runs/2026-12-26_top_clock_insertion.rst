@@ -132,8 +132,10 @@ router's counts after each pass::
 
 ending on two M3 spacing violations between VSS and ``net8817``, the
 scan-enable net of the last record. Its peak was 29.3 GB by its own count on
-ten threads (34.6 GB in the last record), in 1 h 25 min 53 s (1 h 34 min
-46 s).
+twelve threads (34.6 GB in the last record), in 1 h 25 min 53 s (1 h 34 min
+46 s). The first version of this record said ten threads: the flow loads the
+database on ten, and the router's own script sets twelve (its log's second
+ORD-0030 line).
 
 The top's ECO (``6_0_hold.log``, ``6_0_eco.log``):
 

@@ -65,4 +65,11 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-26  jre_top (c20e8d4)      ECO hold round                         -5.9                0      42 hold buffers, 85 nets    make signoff at 73d10a5, c20e8d4
 2026-12-26  jre_bank (c20e8d4)     sign-off run     +129.6      0         +7.2      0         0      14,522 cells, PASS          make signoff at 73d10a5, c20e8d4
 2026-12-26  jre_top (c20e8d4)      sign-off run     +71.7       0         +5.2      0         0      27,788 cells, PASS          make signoff at 73d10a5, c20e8d4
+2026-12-27  jre_top, trunk trial   global route                           +7.1      0                1 hold buffer (1,217)       make signoff at 4d0b276 to 358c3d0
+2026-12-27  jre_top, trunk trial   detailed route                                   0         1      insertion 495.0, 40.5 GB    make signoff at 4d0b276 to 358c3d0
+2026-12-27  jre_top (358c3d0)      clock tree       +3.2 cts              +9.9                       2,796 hold buffers          make signoff at 4d0b276 to 358c3d0
+2026-12-27  jre_top (358c3d0)      detailed route                                   0         1      1 h 44 min, 41.5 GB         make signoff at 4d0b276 to 358c3d0
+2026-12-27  jre_bank (358c3d0)     sign-off run     +129.6      0         +7.2      0         0      14,522 cells, PASS          make signoff at 4d0b276 to 358c3d0
+2026-12-27  jre_bank (358c3d0)     release run      +129.6      0         +7.2      0         0      PASS, 29 passed             make signoff at 4d0b276 to 358c3d0
+2026-12-27  jre_top (358c3d0)      ECO hold round                         -9.6                       41 hold buf., not ended     make signoff at 4d0b276 to 358c3d0
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================

@@ -23,43 +23,31 @@ middle channel crosses it.*
 
 **Release 1.0 is made from the routed databases of make signoff at
 c20e8d4, and the design is not signed off.** Both levels pass the signoff
-command, its release bars included, but one of the project's own checks
-fails: clk_core's insertion at the slow corner is 522.8 ps against 500 ps,
-at the latest flop of `u_bank4`, and the top's own latest register is at
-501.8 ps (`top_clock_tree` in signoff/pending).
+command there, its release bars included, but the project's clock tree check
+fails: clk_core's insertion at the slow corner is 522.8 ps against 500 ps, at
+the latest flop of `u_bank4` (runs/2026-12-26_top_clock_insertion.rst).
 
-`make signoff` ran on a clean clone with an empty build folder and CI's
-environment: started at 73d10a5, stopped when the top's tree stage began,
-and started again on the same folder at c20e8d4, which changes that stage,
-so every earlier stage was kept by content
-(runs/2026-12-26_top_clock_insertion.rst):
+The clock trunk has since been changed at that cause (137215e): one centre
+buffer again, now inside the pass-through fence at its centre, and the clock
+nets above the leaves on M5 to M7, so that the trunk runs on M6. A clean
+`make signoff`, started at 4d0b276 and moved to 137215e and 358c3d0 before
+any stage that reads a changed file, gave (runs/2026-12-27_top_clock_trunk.rst):
 
 - `SIGNOFF PASS jre_bank: 27 passed` (setup +129.6 ps, hold +7.2 ps,
-  29.96 mW, IR 0.69 %).
-- `SIGNOFF PASS jre_top: 28 passed` (setup +71.7 ps, hold +5.2 ps,
-  252.21 mW, IR 0.74 %, no router violation, drc and lvs clean; the
-  `die_area_um2` goals pass).
-- `signoff run --release` passed at both levels on the same databases
-  (`SIGNOFF PASS jre_bank: 28 passed`, `SIGNOFF PASS jre_top: 29 passed`),
-  and `make handoff` wrote and read back the views (manifest: c20e8d4, no
-  local changes). The steps of `make release` were run one by one, beside
-  make signoff's last steps.
-- Own checks: scan shift (bank and top), four-state, the gate-level bench
-  on both routed netlists (latency 7, 1980 and 794 records per kcycle),
-  SLVT, pass-through stages, bank utilization (51.8 %), summed IR (1.41 %
-  VDD, 1.23 % VSS), flat timing (setup +13.6 ps, hold +7.2 ps) and the
-  withdrawn shape pass, and every bad case fails as it should; the clock
-  tree check fails on clk_core's insertion at the slow corner. The
-  gate-level builds no longer race in Verilator's hierarchical makefile
-  (644684a).
+  29.96 mW, IR 0.69 %, 14,522 cells), and `signoff run --release` on the
+  same bank: `SIGNOFF PASS jre_bank: 29 passed`.
+- The top routed with the trial's figures exactly: the tree stage took
+  2,796 hold buffers and global routing's repair 1 (1,217 at c20e8d4), no
+  overflow, and the detailed router left one violation after 1 h 44 min at a
+  41.5 GB peak on twelve threads.
+- The clock tree check's script, run by hand on that routed top before its
+  ECO, passes at both corners: insertion 495.0 ps at `u_bank5`'s latest flop
+  (the banks' clock pins at 235.4 to 257.0 ps, the top's registers at 417.7
+  to 473.3 ps), skew 77.2 ps (slow) and 54.2 ps (fast).
+- The top's ECO was still routing when these figures were recorded (its
+  router's second run, after one violation), so the top's sign-off run, the
+  own checks and the top's release steps have not run on this run.
 
-The top's tree stage now feeds far clock sinks from the register taps,
-hangs each clock gate on its nearest gate tap and balances every group to
-within half a delay-buffer step. The top's registers span 432.3 to
-501.8 ps (419.7 to 533.4 ps at 83b6ef8), with 4,129 hold buffers at the top
-(5,256). The same commit split the trunk's centre buffer in two, one at
-each edge of the pass-through fence, and the trunk then came about 20 ps
-later (banks' clock pins at 263.6 to 284.8 ps against 243.9 to 261.6 ps).
 The pending list is signoff/pending; the runs are in runs/index.rst.
 
 ## Targets
@@ -77,7 +65,7 @@ The pending list is signoff/pending; the runs are in runs/index.rst.
 | pin edges, layers | bank pins on the spine edge, M1 to M6 in a bank, M7 at the top, M8 and M9 power | as placed | `make check-floorplan-bank`, `check-floorplan-top` (CI) |
 | bank abstract | every bank layer blocked over the outline | M1 to M6 blocked over 189.054 x 76.68 um | `scripts/check_abstract.py` in the views rule |
 | clock tree, bank | insertion 250 ps, skew 125 ps, SRAM lead 0 to 125 ps, no SRAM input behind a hold buffer | 238.0 / 138.7 ps, 35.7 / 20.3 ps, 82.6 to 110.4 / 34.1 to 59.1 ps, none (slow / fast) | `check-clock-tree` in make signoff at c20e8d4 |
-| clock tree, top | insertion 500 ps, skew 125 ps | 522.8 / 366.3 ps (miss at slow, at a bank's flop; the top's own registers end at 501.8 ps); 90.5 / 65.0 ps | `check-clock-tree` in make signoff at c20e8d4 |
+| clock tree, top | insertion 500 ps, skew 125 ps | 522.8 / 366.3 ps (miss at slow, at a bank's flop); 90.5 / 65.0 ps. With the new trunk, 495.0 / 337.2 ps and 77.2 / 54.2 ps on the routed top before its ECO | `check-clock-tree` in make signoff at c20e8d4; the check's script by hand on the routed top of make signoff at 358c3d0 |
 | IR drop | 1.0 % bank, 1.5 % top, 2.5 % summed per rail | bank 0.69 % / 0.49 % (VDD / VSS); top 0.73 % / 0.74 %; summed 1.41 % / 1.23 % (estimates) | both sign-off runs and `check-ir-sum` in make signoff at c20e8d4 |
 | placed cells, SRAMs | about 177,000 cells, 56 SRAMs | 14,522 per bank (730 hold buffers) and 27,788 at the top (4,129 hold buffers): 143,964 in all without taps, fill and decap, 161,812 with taps (1,285 a bank, 7,568 at the top); 56 SRAMs | sign-off's count in both runs at c20e8d4 |
 | commit latency | at most 9 cycles | 7 | `gate-bench` on both routed netlists (the top's with eight of the bank's) in make signoff at c20e8d4 |
@@ -103,26 +91,29 @@ fakeram_256x128 view (`make platform`).
 
 ## Open
 
-- Top clock insertion: 522.8 ps at the slow corner at `u_bank4`'s latest
-  flop (limit 500 ps), and 501.8 ps at the top's latest own register,
-  `top_clock_tree`. The banks' clock pins came about 20 ps later than at
-  83b6ef8: the two centre buffers load the port's driving cell twice
-  (13 ps at their outputs), and the trunk's nets route on M2 and M4 in
-  pieces of about 4 um joined by vias. The next step is one centre buffer
-  again and the trunk on the upper layers, judged on a routed top.
+- Sign-off of the new trunk: make signoff at 358c3d0 had not finished (top
+  ECO, top sign-off run, own checks, top release steps), so
+  `top_clock_tree` stays in signoff/pending. On the routed top before its ECO
+  the latest bank flop keeps 5.0 ps of the 500 ps limit: the trunk's west
+  half still changes between M5 and M6 (87 vias against 24 on the east), and
+  the west banks' pins come 2 to 20 ps after the east ones.
 - Release 1.0 is made but not signed off, because of the clock insertion
-  above.
-- Top hold buffers: 4,129, 15 % of the top's cells, not a few percent
-  (2,870 from the tree stage, 1,217 from global route's repair, 42 from
-  the ECO).
-- The ECO's threshold-voltage swaps check 20 ps of setup at a cell's output
-  before the swap, not after it (this run: the ECO's own setup figure
-  stayed at +27.7 ps; sign-off +71.7 ps).
-- From the second reading of the clocking plan (design review rows C-8 to
-  C-14): a far-sink buffer behind a clock gate would stay on the gate's
-  tree; the balancing rounds never pull a late group back; the tree stage
-  does not check slew on the tap and gate tap nets; clk_ctl is balanced at
-  the slow corner only and leads clk_core by 66.6 ps at the fast corner.
+  of c20e8d4 above.
+- The top's detailed router peaked at 41.5 GB on twelve threads (29.3 GB
+  at c20e8d4), which leaves less than the 8 GB that its thread count is
+  meant to leave on this 47 GB machine.
+- Top hold buffers: 4,129 at c20e8d4, 15 % of the top's cells, not a few
+  percent. With the new trunk the tree stage takes 2,796 and global route 1;
+  by class on that global-route database, scan links within a tap 1,091,
+  clk_ctl to clk_core 348, scan links between taps 71, bank inputs 19,
+  other 1,576 (642 chains after input ports).
+- From the readings of the clocking plan (design review rows C-8 to C-22):
+  a far-sink buffer behind a clock gate would stay on the gate's tree; the
+  balancing rounds never pull a late group back; the tree stage does not
+  check slew on the tap and gate tap nets; clk_ctl is balanced at the slow
+  corner only; the tree stage balances on placement's estimate while the
+  inner clock nets now route on M6; the centre buffer's spot in the fence
+  is not reserved.
 - Mutant survivors 18, 20 and 95 are out of reach with the stimulus that the
   specification allows (runs/2026-12-25_mutant_tests.rst).
 
