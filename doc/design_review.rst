@@ -215,14 +215,14 @@ testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
        In the model's trace two empty pages held both entries of each bank
        and one record of a third page was staged when the replay ended. The
        replay never reached DONE.
-     - The dispatcher keeps a reserve of three beats (six slots and three
-       boundary entries in every bank) below its ``tready`` threshold, so
-       the closing page end never waits for a credit.
+     - The dispatcher counts a window of three beats below its ``tready``
+       threshold (one boundary entry for each beat in every bank), so the
+       closing page end never waits for a credit.
      - the engine unit bench's case ``close_last_entry`` (``make unit-top``,
        in CI): the closing page end takes the last boundary entry of bank 0,
        both pages behind the torn one are dropped after it, and the replay
        ends TORN with six pages applied. The case fails on a dispatcher
-       whose reserve is two entries (``make unit-top-fault``, part of
+       that counts one entry too few (``make unit-top-fault``, part of
        ``make unit-top``). ``jre_messages`` checks its own order, with the
        drops before the close, which the RTL does not use. ``torn`` with a
        following page.

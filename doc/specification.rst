@@ -247,14 +247,19 @@ Credits
 The dispatcher keeps two credit counters per bank, one for staging slots and
 one for page-boundary entries. ``tready`` is raised for a cycle only if every
 bank can take the worst case of everything already accepted but not yet
-counted, plus the beat that the cycle may accept. For every bank it must count:
+counted, plus the beat that the cycle may accept. That window holds three
+beats: the one in the ingress register and the stream's next two. Each beat
+counts what a beat at its place in the page can carry, in every bank:
 
-- two slots for each beat between the ingress register and the dispatcher's
-  counter update, and two for the next beat, because both records of a beat
-  can go to one bank,
-- one boundary entry for each page end in that window and one for the next
-  beat, because any beat can end a page, and the drain's closing marker needs
-  one too.
+- two slots for a payload beat, because both records of a beat can go to one
+  bank, and none for a header or a trailer,
+- one boundary entry for any beat, because any beat can end a page, and the
+  drain's closing marker takes the place of a beat.
+
+A page whose 508 records all go to one bank thus leaves that bank four slots,
+and the trailer, which needs none, is still accepted however the stream pauses
+before it. The boundary count needs no such refinement, because a boundary
+entry comes back with its own page's verdict and never waits for a later beat.
 
 The slot count of 512 is the two staging macros. A page's verdict needs its
 trailer, and the trailer is accepted only once every record before it has a

@@ -11,6 +11,7 @@ module jre_dispatch
   input  logic         beat_valid,
   input  logic [127:0] beat_data,
   input  logic [7:0]   beat_index,
+  input  logic [7:0]   stream_index,     // index of the next beat on the stream
   input  logic         beat_first,
   input  logic         beat_end,
   input  logic         beat_journal,
@@ -36,8 +37,9 @@ module jre_dispatch
 
   // Decisions for tready are made three beats ahead of the counters: the
   // beat in the ingress register, one accepted on the next edge and one on
-  // the edge after that. Each takes at most two slots and one boundary.
-  localparam int SLOT_RESERVE = 6;
+  // the edge after that. Each counts what a beat at its place in the page can
+  // carry, so a header or a trailer takes no slot and a bank that holds a
+  // whole page still takes its trailer. Any beat can end a page.
   localparam int BOUNDARY_RESERVE = 3;
 
   logic         payload;
@@ -49,6 +51,8 @@ module jre_dispatch
   logic [15:0]  valid_next;
   logic         close_now;
   logic         page_end_next;
+
+  logic [2:0]   window_slots;
 
   logic [15:0]  credit_return;
   logic [BANKS-1:0][9:0] slot_credit;
@@ -169,9 +173,21 @@ module jre_dispatch
     end
   end
 
+  // WINDOW
+  // The stream's next two beats are those at stream_index and the one after
+  always_comb begin
+    window_slots = payload ? 3'd2 : 3'd0;
+    if (stream_index != 8'd0 && stream_index != LAST_BEAT) begin
+      window_slots = window_slots + 3'd2;
+    end
+    if (stream_index != LAST_BEAT - 8'd1 && stream_index != LAST_BEAT) begin
+      window_slots = window_slots + 3'd2;
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      slot_ok[b] = (slot_credit[b] >= 10'(SLOT_RESERVE));
+      slot_ok[b] = (slot_credit[b] >= 10'(window_slots));
       boundary_ok[b] = (boundary_credit[b] >= 4'(BOUNDARY_RESERVE));
     end
   end

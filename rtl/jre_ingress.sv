@@ -20,6 +20,7 @@ module jre_ingress (
   output logic         beat_valid,
   output logic [127:0] beat_data,
   output logic [7:0]   beat_index,
+  output logic [7:0]   stream_index,
   output logic         beat_first,
   output logic         beat_end,
   output logic         beat_framing_error,
@@ -53,6 +54,7 @@ module jre_ingress (
   end
 
   // PAGE FRAMING
+  assign stream_index = next_index;
   assign last_index = (next_index == 8'd255);
   assign end_now = s_axis_tlast | last_index;
 

@@ -44,8 +44,11 @@ module jre_passthrough (
     side_second <= side_first;
   end
 
+  // The valid and credit stages clear on the port itself, whose release is
+  // synchronous to clk_pt, so that a beat or a credit that a neighbour sends
+  // at the first edge after the release is kept.
   always_ff @(posedge clk_pt) begin
-    if (!pt_rst_n) begin
+    if (!rst_pt_n) begin
       valid_first <= 1'b0;
       valid_second <= 1'b0;
     end
@@ -65,7 +68,7 @@ module jre_passthrough (
   // SOUTH TO NORTH
 
   always_ff @(posedge clk_pt) begin
-    if (!pt_rst_n) begin
+    if (!rst_pt_n) begin
       credit_first <= 1'b0;
       credit_second <= 1'b0;
     end

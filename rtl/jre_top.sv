@@ -120,6 +120,7 @@ module jre_top (
   logic         beat_valid;
   logic [127:0] beat_data;
   logic [7:0]   beat_index;
+  logic [7:0]   stream_index;
   logic         beat_first;
   logic         beat_end;
   logic         beat_framing_error;
@@ -203,6 +204,7 @@ module jre_top (
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
     .beat_index         (beat_index),
+    .stream_index       (stream_index),
     .beat_first         (beat_first),
     .beat_end           (beat_end),
     .beat_framing_error (beat_framing_error),
@@ -253,6 +255,7 @@ module jre_top (
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_index      (beat_index),
+    .stream_index    (stream_index),
     .beat_first      (beat_first),
     .beat_end        (beat_end),
     .beat_journal    (beat_journal),

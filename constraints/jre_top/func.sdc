@@ -109,5 +109,8 @@ set_max_delay -ignore_clock_latency 2500 -from [get_ports rst_ctl_n]
 set_false_path -hold -from [get_ports rst_ctl_n]
 # rst_pt_n is bounded to one pass-through period.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_pt_n]
-# rst_pt_n is released through its synchronizer, so it has no hold relation to clk_pt.
+# rst_pt_n has no hold relation to clk_pt. Its synchronizer releases it, and a
+# hold miss at the pass-through stages' own clear only lets them sample the
+# neighbours at the release edge, when both still send nothing because they
+# reset with the same signal.
 set_false_path -hold -from [get_ports rst_pt_n]

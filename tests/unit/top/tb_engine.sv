@@ -253,6 +253,7 @@ module tb_engine;
   logic         beat_valid;
   logic [127:0] beat_data;
   logic [7:0]   beat_index;
+  logic [7:0]   stream_index;
   logic         beat_first;
   logic         beat_end;
   logic         beat_framing_error;
@@ -322,6 +323,7 @@ module tb_engine;
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
     .beat_index         (beat_index),
+    .stream_index       (stream_index),
     .beat_first         (beat_first),
     .beat_end           (beat_end),
     .beat_framing_error (beat_framing_error),
@@ -371,6 +373,7 @@ module tb_engine;
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_index      (beat_index),
+    .stream_index    (stream_index),
     .beat_first      (beat_first),
     .beat_end        (beat_end),
     .beat_journal    (beat_journal),
