@@ -7,7 +7,8 @@ errors, mode changes and budgets through it, and reported only faults that they
 could show with a failing case. Each finding was fixed in the plan unless the
 fix column gives the reason for none. A second reading of the fixed plan found
 the three R2 rows. The I rows were found later, during design, by the
-Murphi models, the testbench, the flow and reading the RTL. The C rows come
+Murphi models, the testbench, the flow and reading the RTL and the interface
+specification. The C rows come
 from a reading of the changed clocking plan (the specification's Clock trees
 section: the SRAM clock lead, the core clock trunk and the hold margins) by a
 reader who had no part in it, with only the requirements and that section.
@@ -264,6 +265,20 @@ testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
        the synchronized reset, one more flop with the same asynchronous
        clear, so all copies assert at once and release in the same edge.
      - top placement timing (+57.1 ps), ``reset_alone``, ``reset_together``
+   * - I-6
+     - moderate
+     - Found by reading the interface specification. A replay that ends
+       while its source is held in the middle of a page leaves a beat
+       offered, which AXI4-Stream does not let the source withdraw, and the
+       engine does not discard it. The next START takes that beat as the
+       first beat of snapshot page 0, so the next replay reads the rest of
+       the old page as its page 0 and ends with SNAP_ERROR.
+     - None in the design. The interface specification (section Replay)
+       states that a beat still offered after DONE is taken by the next
+       replay, so a source that stopped inside a page is reset with
+       ``rst_core_n``, its ARESETn, before the next START.
+     - none. The bench's stream source withdraws the beat that it still
+       offers at DONE instead of being reset.
    * - C-1
      - moderate
      - The top's 500 ps insertion limit is on the latest late arrival, but the

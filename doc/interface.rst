@@ -57,14 +57,16 @@ Behaviour of each reset alone:
 
 - ``rst_core_n`` aborts any replay. ``s_axis_tready``, ``m_axi_awvalid``,
   ``m_axi_wvalid`` and ``m_axi_bready`` are low from the moment the reset is
-  asserted until the core has left reset. Write responses to writes issued
+  asserted until the core has left reset, three ``clk_core`` edges after the
+  release (at the release in test mode). Write responses to writes issued
   before the reset are never expected, because the DRAM controller is reset
   with the same signal. Writes issued before the reset may or may not have
   reached the table, and no write falls outside the lines of the pages
   sent. After release each bank clears its tag array (about 260 cycles)
   and the engine is idle with STATUS.STATE = IDLE. The register view on
-  ``clk_ctl`` keeps TABLE_BASE, SNAP_PAGES and CTRL.IRQ_EN. STATUS,
-  LAST_SEQ, WRITE_ERRORS and the counters read their reset values.
+  ``clk_ctl`` keeps TABLE_BASE, SNAP_PAGES and CTRL.IRQ_EN.
+  STATUS.END_REASON, LAST_SEQ, WRITE_ERRORS and the counters read zero,
+  except CNT_CYCLES, which counts from the release.
   The AXI4-Lite readies (``s_axil_awready``, ``wready``, ``arready``) fall
   at the first ``clk_ctl`` edge that samples the reset through the control
   side's two-stage synchronizer and stay low until that synchronizer sees
@@ -92,9 +94,9 @@ Behaviour of each reset alone:
   release. Beats and credits in the stages are lost, which is correct because
   both neighbours reset their credit state with the same signal.
 
-Every port listed above as gated is gated by the output of its domain's reset
-synchronizer, which asserts at once, except the AXI4-Lite readies for a core
-reset, which change only at a ``clk_ctl`` edge.
+Every port listed above as gated is gated by its domain's synchronized reset,
+which asserts at once, except the AXI4-Lite readies for a core reset, which
+change only at a ``clk_ctl`` edge.
 
 Top ports
 ---------
@@ -198,12 +200,13 @@ AXI4-Lite slave (``clk_ctl``, west edge)
 ``wstrb[3:0]``, ``wvalid``, ``wready``, ``bresp[1:0]``, ``bvalid``,
 ``bready``, ``araddr[7:0]``, ``arvalid``, ``arready``, ``rdata[31:0]``,
 ``rresp[1:0]``, ``rvalid``, ``rready``. AWPROT and ARPROT are not ports.
-One write and one read can be outstanding. Writes honour ``wstrb``. An
-address outside the register map returns SLVERR, reads as zero and writes
-nothing.
+One write and one read can be outstanding. Writes honour ``wstrb``. A write
+takes effect at the ``clk_ctl`` edge after the later of its AW and W
+handshakes. Address bits 1:0 are ignored. An address outside the register map
+returns SLVERR, reads as zero and writes nothing.
 
 ``irq`` (``clk_ctl``, west edge) is high while IRQ.DONE and CTRL.IRQ_EN are
-both set.
+both set, and changes at the same ``clk_ctl`` edge as they do.
 
 Pass-through (``clk_pt``)
 """""""""""""""""""""""""
@@ -323,21 +326,34 @@ then partly written.
 Journal page j (page p = SNAP_PAGES + j) is good when its CRC and framing are
 right, magic and type are JRNL, its record count is at most 508, its epoch
 equals the snapshot's and its sequence equals the snapshot's sequence plus
-1 + j. A page that fails CRC, framing, magic, type or count is torn (end
-reason TORN). A page that passes those and has the wrong epoch or sequence is
-stale (STALE). Both end replay cleanly. The records of every good journal page
-are applied to the table, in journal order for each LPN.
+1 + j, modulo 2^32. A page that fails CRC, framing, magic, type or count is
+torn (end reason TORN). A page that passes those and has the wrong epoch or
+sequence is stale (STALE). Both end replay cleanly. The records of every good
+journal page are applied to the table, in journal order for each LPN.
 
 End of replay. At a torn, stale or bad snapshot page, or after a write
-response error, ``tready`` falls. The records of the ending page and of every
-page after it, including beats of the next page that were accepted before
-``tready`` fell, are dropped. Every earlier journal page is applied, the cache
-is flushed so that every dirty entry reaches DRAM, and every write response is
-collected. STATUS then shows DONE with the end reason, LAST_SEQ the sequence
-of the last applied journal page (or the snapshot's sequence if there is
-none, or 0 if snapshot page 0 never verified), and IRQ.DONE is set. The first
-cause is the end reason, except that a write error after a page end changes
-it to WRITE_ERROR. After DONE the engine takes a new START.
+response error, ``tready`` falls. At a bad page, the records of that page and
+of every page after it, including beats of the next page that were accepted
+before ``tready`` fell, are dropped, and every earlier journal page is applied.
+After a write error, the journal pages whose trailer was accepted at least
+three ``clk_core`` edges before the edge that accepts the error response are
+applied and the later ones are dropped. LAST_SEQ follows the same rule. The
+cache is flushed so that every dirty entry reaches DRAM, and every write
+response is collected. STATUS then shows DONE with the end reason, LAST_SEQ
+the sequence of the last applied journal page (or the snapshot's sequence if
+there is none, or 0 if snapshot page 0 never verified), and IRQ.DONE is set.
+The first cause is the end reason, except that a write error after a page end
+changes it to WRITE_ERROR.
+
+Every page gets its verdict from its last beat, so a page whose header is bad
+is read to its end like one with a bad CRC. The third ``clk_core`` edge after
+the one that accepts a bad page's last beat is the last that can accept a
+beat, so at most three beats of the next page are taken.
+
+After DONE ``tready`` stays low and the engine takes a new START. A beat still
+offered after DONE is taken by the next replay as its first beat, so a source
+that stopped inside a page is reset with ``rst_core_n``, its ARESETn, before
+the next START.
 
 Journal writes are not issued until every snapshot write has its response.
 
@@ -364,15 +380,19 @@ All registers are 32 bits. Fields not named read zero and ignore writes.
    * - 0x08
      - STATUS
      - RO
-     - bits 1:0 STATE (0 IDLE, 1 BUSY, 2 DONE); bit 2 READY (every bank
-       ready); bits 6:4 END_REASON (0 none, 1 TORN, 2 STALE, 3 SNAP_ERROR,
-       4 WRITE_ERROR, 5 CONFIG_ERROR). STATE reads BUSY from the write
-       of a START until the engine has taken or refused it, so a read
-       after START never returns the previous replay's DONE
+     - bits 1:0 STATE (0 IDLE, 1 BUSY, 2 DONE); bit 2 READY (no bank is
+       clearing or flushing its cache); bits 6:4 END_REASON (0 none, 1 TORN,
+       2 STALE, 3 SNAP_ERROR, 4 WRITE_ERROR, 5 CONFIG_ERROR). READY is low
+       for about 260 ``clk_core`` cycles after a core reset and during the
+       flush at the end of a replay. STATE reads BUSY from the write of a
+       START until the engine has taken or refused it, so a read after
+       START never returns the previous replay's DONE. END_REASON is
+       defined only while STATE reads DONE.
    * - 0x0C
      - IRQ
      - RW1C
-     - bit 0 DONE
+     - bit 0 DONE, cleared by a write of 1 and by either reset. START leaves
+       it as it is.
    * - 0x10
      - TABLE_BASE_LO
      - RW
@@ -409,7 +429,8 @@ All registers are 32 bits. Fields not named read zero and ignore writes.
    * - 0x4C
      - CNT_CYCLES
      - RO
-     - ``clk_core`` cycles since START
+     - ``clk_core`` cycles since START, or since the core reset's release if
+       no START has been taken since. It counts on after DONE.
    * - 0x50
      - STAMP_LAST_APPLY
      - RO
@@ -436,8 +457,9 @@ All registers are 32 bits. Fields not named read zero and ignore writes.
      - RO
      - journal pages dropped
 
-Counters count on ``clk_core`` from START and saturate at all ones. All the
-values at 0x40 to 0x64 come from one ``clk_core`` edge.
+Counters count on ``clk_core``, are cleared by START and by a core reset, and
+saturate at all ones. All the values at 0x40 to 0x64 come from one
+``clk_core`` edge.
 
 Commit latency is counted in ``clk_core`` edges from the edge that accepts a
 journal page's trailer (edge 0) to the edge at which a data macro samples the
@@ -499,19 +521,20 @@ Clocks and resets.
        the last of the write's AW and W handshakes, and the new value if it
        is later. A read issued after the write's BVALID returns the new
        value.
-   * - a write of 1 to IRQ.DONE at the ``clk_ctl`` edge at which a replay's
-       DONE sets it
+   * - a write of 1 to IRQ.DONE that takes effect at the ``clk_ctl`` edge at
+       which a replay's DONE sets it
      - IRQ.DONE stays set
    * - a read of CNT_RECORDS issued after a START's BVALID
      - takes a snapshot of the new replay's counters
    * - a write response against a core reset
      - never seen, because the DRAM controller resets with the core
 
-The table's final content after DONE is: for every LPN that a good journal
-page names, the PPA of its last record in journal order; for every other LPN
-of a good snapshot page, the snapshot value. A snapshot page with a good
-header and a bad CRC has written its payload as well. Every other address is
-untouched.
+The table's final content after DONE is: for every LPN that an applied
+journal page names, the PPA of its last record in journal order; for every
+other LPN of a good snapshot page, the snapshot value. A snapshot page with a
+good header that is torn (bad CRC, early or missing ``tlast``) has written
+every payload beat that arrived, a beat with an early ``tlast`` included.
+Every other address is untouched.
 
 Bank ports
 ----------
@@ -579,7 +602,7 @@ scan ports and ``ev_ready``, which the top must drive straight from a flop.
    * - ``ctl_ready``
      - 1
      - out
-     - the tag array is clear and no flush is running
+     - no tag clear or flush is running
    * - ``ctl_idle``
      - 1
      - out

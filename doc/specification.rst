@@ -186,9 +186,10 @@ The write address of snapshot page p comes from the engine's own count p and
 never from the header. The header's index must equal p, and a page whose index
 differs writes nothing. A flipped high bit of the index would otherwise send
 254 beats to an address gigabytes above the table. The header is complete at
-beat 0, so the decision is made before the first payload beat. The CRC is known
-only at the trailer, so a page with a good header and a bad CRC has already
-written its payload when it ends the replay.
+beat 0, so the decision is made before the first payload beat. The CRC and the
+framing are known only at the page's last beat, so a torn page with a good
+header has already written every payload beat that arrived when it ends the
+replay.
 
 Journal pages
 """""""""""""
@@ -470,8 +471,9 @@ valids on the east edge, 800 um away (the runs record of the placed top).
 
 - Clock-gate enables are forced on while the domain's synchronized reset is
   asserted, so gated flops see the reset.
-- The port handshakes of a domain in reset are gated by the synchronizer output
-  itself, which asserts at once, and not by a flop that clears at the next edge.
+- The port handshakes of a domain in reset are gated by its synchronized reset
+  (in a core unit of the top, the unit's own copy), which asserts at once, and
+  not by a flop that clears at the next edge.
 - With ``test_mode`` high each synchronizer passes its port straight through,
   so that test controls the reset from the port.
 
