@@ -118,6 +118,16 @@ to = ["u_passthrough.u_reset_sync.stage_first_n", "u_passthrough.u_reset_sync.st
 modes = ["func"]
 reason = "pass-through reset: asynchronous assertion, release through two flops on clk_pt"
 
+# The pass-through's valid and credit stages clear on the port at clk_pt
+# edges, so that what a neighbour sends at the first edge after the release is
+# kept (specification, section Resets).
+[[crossing]]
+scheme = "other"
+from = ["rst_pt_n"]
+to = ["u_passthrough.valid_first", "u_passthrough.valid_second", "u_passthrough.credit_first", "u_passthrough.credit_second"]
+modes = ["func"]
+reason = "synchronous clear of the pass-through's valid and credit stages: the chip releases rst_pt_n synchronously to clk_pt, and both outputs are gated by the synchronizer, so they are low from the assertion"
+
 # Each reset also reaches the other synchronous domain through a plain
 # two-flop jre_sync, never through an asynchronous clear (specification,
 # section Resets).
