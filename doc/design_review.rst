@@ -6,7 +6,7 @@ had only the requirements and the plan. They worked ordinary traffic, limits,
 errors, mode changes and budgets through it, and reported only faults that they
 could show with a failing case. Each finding was fixed in the plan unless the
 fix column gives the reason for none. A second reading of the fixed plan found
-the three R2 rows. The I rows were found later, during design, by the
+the four R2 rows. The I rows were found later, during design, by the
 Murphi models, the testbench, the flow and reading the RTL and the interface
 specification. The C rows come
 from a reading of the changed clocking plan (the specification's Clock trees
@@ -207,6 +207,22 @@ testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
      - ``reset_alone`` with a core reset during AXI4-Lite traffic and each
        reset in each cycle of a control transfer, and the sign-off crossing
        check
+   * - R2-4
+     - serious
+     - The pass-through link has no ready, and both neighbours leave reset
+       with ``rst_pt_n``. With the valid and credit stages cleared from the
+       synchronizer, which releases two ``clk_pt`` edges after the port, a
+       beat or a credit that a neighbour sent for the first or second edge
+       after the release was lost.
+     - The valid and credit stages clear on ``rst_pt_n`` itself, whose release
+       is synchronous to ``clk_pt``. The synchronizer output still gates
+       ``pts_valid`` and ``ptn_credit``, so both fall as the reset asserts.
+     - the pass-through unit bench (``make unit-csr``): a beat and a credit
+       offered for the first and the second edge after each release, just
+       after an edge and in mid-cycle, in both modes, come out two cycles
+       later. The bench's pass-through checker requires the same at every
+       release in every run, with pulses of the minimum length in
+       ``reset_alone``, ``reset_together`` and ``test_mode``.
    * - I-1
      - serious
      - Found by the Murphi message model. At the end of replay the dispatcher

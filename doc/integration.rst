@@ -321,9 +321,13 @@ budgets.
 
 The neighbours see a pipeline of two cycles each way, so their credit loop
 grows by four ``clk_pt`` cycles, and the sender in the LDPC cluster needs
-enough credits to cover that. The data and sideband stages are not reset.
-``pts_valid`` and ``ptn_credit`` fall as ``rst_pt_n`` asserts, and the stages
-are empty after its release.
+enough credits to cover that. The data and sideband stages are not reset. The
+valid and credit stages clear on ``rst_pt_n`` itself at every ``clk_pt`` edge
+while it is low, and ``pts_valid`` and ``ptn_credit`` fall as it asserts.
+After the release the stages are empty, and a beat or a credit that a
+neighbour sends for the first edge passes two cycles later. This relies on
+the release being synchronous to ``clk_pt`` (section Resets), so that the
+stages and both neighbours leave reset at the same edge.
 
 Scan and modes
 --------------

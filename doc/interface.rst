@@ -91,8 +91,11 @@ Behaviour of each reset alone:
   is in reset shows DONE in STATUS but leaves IRQ.DONE clear.
 - ``rst_pt_n`` clears the pass-through: ``pts_valid`` and ``ptn_credit``
   are low from the moment it is asserted, and both flop stages are empty after
-  release. Beats and credits in the stages are lost, which is correct because
-  both neighbours reset their credit state with the same signal.
+  release, whatever the neighbours send during the reset. Beats and credits in
+  the stages are lost, which is correct because both neighbours reset their
+  credit state with the same signal. Every beat and credit that a ``clk_pt``
+  edge after the release samples, the first edge included, passes two cycles
+  later, in both modes.
 
 Every port listed above as gated is gated by its domain's synchronized reset,
 which asserts at once, except the AXI4-Lite readies for a core reset, which

@@ -462,8 +462,9 @@ Resets
 Each domain is reset alone by its own port, asserted asynchronously and
 released through its own ``jre_reset_sync``. The synchronizer output falls at
 once and rises two edges of its clock after the port is released. Every other
-flop has a synchronous reset from that output, because the ASAP7 scan flops
-have no reset pin. Each bank synchronizes ``rst_core_n`` itself.
+flop but the pass-through's valid and credit stages has a synchronous reset
+from that output, because the ASAP7 scan flops have no reset pin. Each bank
+synchronizes ``rst_core_n`` itself.
 
 In the top the core synchronizer does not drive the units itself. A
 ``jre_reset_tree`` gives each of the twelve units that the core reset clears
@@ -482,6 +483,17 @@ valids on the east edge, 800 um away (the runs record of the placed top).
 - With ``test_mode`` high each synchronizer passes its port straight through,
   so that test controls the reset from the port.
 
+The pass-through link has no ready, and both neighbours leave reset with
+``rst_pt_n``, so a neighbour may send a beat or a credit that the first
+``clk_pt`` edge after the release samples. Stages held by the synchronizer
+would lose what the first two edges sample. The valid and credit stages
+therefore clear on ``rst_pt_n`` itself, at every ``clk_pt`` edge inside the
+pulse and in both modes, and the synchronizer output only gates ``pts_valid``
+and ``ptn_credit``, so both fall as the reset asserts. The port can act as a
+synchronous clear because the chip releases it synchronously to ``clk_pt``
+(the integration notes, section Resets). The data and sideband stages have no
+reset.
+
 Two crossings carry a reset between the synchronous domains, and both use a
 plain two-flop ``jre_sync`` and never an asynchronous clear:
 
@@ -497,17 +509,19 @@ plain two-flop ``jre_sync`` and never an asynchronous clear:
 Minimum reset lengths
 """""""""""""""""""""
 
-A domain's own flops clear for any pulse in functional mode, because the
-synchronizer stretches it to at least two edges. Two things set the minimum
-lengths in the interface specification, section Clocks and resets:
+Flops that clear from a synchronizer do so for any pulse in functional mode,
+because the synchronizer stretches it to at least two edges. Two things set
+the minimum lengths in the interface specification, section Clocks and resets:
 
 - A reset that the other synchronous domain samples through ``jre_sync`` must
   contain one edge of the sampling clock that is at least one core cycle away
   from either end. The assertion is asynchronous, and the release is
   synchronous to the reset's own clock, which shares every other edge with the
   other clock.
-- In test mode the synchronizer is bypassed, so the pulse itself must contain
-  an edge of its own clock at least half a cycle from either end.
+- A flop that clears on the port itself needs an edge of its own clock inside
+  the pulse, at least half a cycle from either end. In test mode the
+  synchronizers are bypassed, so every flop clears on its port, and the
+  pass-through's valid and credit stages do so in both modes.
 
 Each length is one period of the sampling clock plus the margin at both ends.
 The peers of each interface reset with the same signal and must accept these
@@ -521,7 +535,8 @@ reset           sampled by                          length
 ``rst_ctl_n``   ``clk_core``, for the command gate  1.25 + 2 x 1.25 = 3.75 ns, rounded up to 2
                                                     ``clk_ctl`` cycles because its release is
                                                     synchronous to ``clk_ctl``
-``rst_pt_n``    its own flops, in test mode         1.0 + 2 x 0.5 = 2.0 ns, or 2 ``clk_pt`` cycles
+``rst_pt_n``    its valid and credit stages, in     1.0 + 2 x 0.5 = 2.0 ns, or 2 ``clk_pt`` cycles
+                both modes
 ==============  ==================================  ===============================================
 
 After a core reset each bank clears its tag array before ``ctl_ready``
@@ -809,7 +824,10 @@ and AXI4-Lite master reset with the ports they share. The bench's scoreboard
 applies the replay rules as the reference model does. In every run it checks
 the final DRAM against them, every write's line and strobes against the lines
 that the accepted pages name, the AXI protocol rules, and that no response or
-transfer from before a reset arrives after it.
+transfer from before a reset arrives after it. Its pass-through neighbours
+send a beat and a credit for the first and the second ``clk_pt`` edge after
+every release of ``rst_pt_n``, and the bench checks the pass-through's two
+cycles in every cycle outside that reset.
 
 .. list-table::
    :header-rows: 1
@@ -854,11 +872,12 @@ transfer from before a reset arrives after it.
        of a control command's transfer, and an access in the first cycle
        after release
      - no transfer accepted in reset, readies change only at their edges,
-       replay continues through a control reset (DR-6, DR-7, DR-14, R2-3)
+       replay continues through a control reset (DR-6, DR-7, DR-14, R2-3,
+       R2-4)
    * - ``reset_together``
      - all three resets at their minimum lengths from a random state, in both
        phases of ``clk_ctl``, then a full replay
-     - clean start after every reset (DR-14)
+     - clean start after every reset (DR-14, R2-4)
    * - ``single_bank``
      - a 508-record page on 127 lines of bank 0 with the cache full, followed
        by pages with no bank-0 records
@@ -867,8 +886,8 @@ transfer from before a reset arrives after it.
      - each reset alone in test mode, then in every bank a flush against a
        stalled DRAM with sixteen windows of test mode, one for each buffer
        entry
-     - reset bypass and pass-through release (DR-14), the buffer's load at
-       every edge, lines allocated after the windows written as sent
+     - reset bypass and pass-through release (DR-14, R2-4), the buffer's
+       load at every edge, lines allocated after the windows written as sent
 
 Bench figures
 """""""""""""

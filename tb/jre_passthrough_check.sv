@@ -21,10 +21,9 @@ module jre_passthrough_check
   int send_percent = 70;
   int credits = CREDITS;          // north neighbour
   int credit_due [$];             // south neighbour, cycles until each return
-  int quiet = 4;                  // cycles after reset without traffic or data check
-  bit bypass = 1'b0;              // test_mode high: the stages leave reset with rst_pt_n
+  int credits_ahead = 0;          // south neighbour, returned before their beats arrived
   bit first_after_reset = 1'b0;
-  int release_beats = 0;          // beats sent in the first cycle after a bypassed reset
+  int release_beats = 0;          // beats sampled at the first edge after a release
   bit reset_seen = 1'b0;          // nothing is judged before the first reset
   int beats_sent = 0;
   int beats_received = 0;
@@ -32,7 +31,8 @@ module jre_passthrough_check
   int fault_count = 0;
   string fault_text = "";
 
-  // Inputs as driven at the last three edges, newest first
+  // Inputs sampled at this edge and the two before it, newest first. Valid
+  // and credit entries are cleared where an edge in reset clears the stages.
   logic [255:0] sent_data [3];
   logic [15:0] sent_side [3];
   logic sent_valid [3];
@@ -54,7 +54,7 @@ module jre_passthrough_check
   function automatic void fault(string text);
     fault_count++;
     if (fault_count <= 8) begin
-      $display("BENCH FAIL: %0t ns pass-through: %s", $realtime, text);
+      $display("BENCH FAIL: %0.3f ns pass-through: %s", $realtime, text);
     end
     if (fault_text == "") begin
       fault_text = text;
@@ -68,19 +68,40 @@ module jre_passthrough_check
     end
   end
 
+  // FIRST EDGE AFTER RELEASE
+  // Both neighbours offer a beat and a credit at the release, so that the
+  // first clk_pt edge samples them. They are driven 1 ps late to avoid a race
+  // with a clock edge at the same instant. The south neighbour returns this
+  // credit ahead of the beat.
+  always @(posedge rst_pt_n) begin
+    if (reset_seen) begin
+      #0.001;
+      ptn_data = {random128(), random128()};
+      ptn_side = 16'(random32());
+      ptn_valid = 1'b1;
+      pts_credit = 1'b1;
+      credits--;
+      beats_sent++;
+      release_beats++;
+      credits_ahead++;
+      sent_data[0] = ptn_data;
+      sent_side[0] = ptn_side;
+      sent_valid[0] = 1'b1;
+      sent_credit[0] = 1'b1;
+    end
+  end
+
   always @(posedge clk_pt) begin
     logic [255:0] data;
     logic [15:0] side;
     logic valid;
     logic credit;
 
-    // Check what left two cycles after it entered
+    // Outputs against the inputs of two edges before
     if (!rst_pt_n) begin
       reset_seen = 1'b1;
-    end
-    if (reset_seen && (!rst_pt_n || quiet > 0)) begin
       if (pts_valid || ptn_credit) begin
-        fault("pts_valid or ptn_credit high in or just after the pass-through reset");
+        fault("pts_valid or ptn_credit high in the pass-through reset");
       end
     end
     else if (reset_seen) begin
@@ -95,64 +116,68 @@ module jre_passthrough_check
       end
     end
 
+    // An edge in reset empties both stages
+    if (!rst_pt_n) begin
+      for (int stage = 0; stage < 2; stage++) begin
+        sent_valid[stage] = 1'b0;
+        sent_credit[stage] = 1'b0;
+      end
+    end
+
     // Neighbours
     data = 256'd0;
     side = 16'd0;
     valid = 1'b0;
     credit = 1'b0;
     if (!rst_pt_n) begin
-      quiet = bypass ? 1 : 4;
       first_after_reset = 1'b1;
       credits = CREDITS;
+      credits_ahead = 0;
       credit_due.delete();
     end
     else begin
-      if (quiet == 4) begin
-
-        // A beat and a credit in the first cycle after release meet stages
-        // that the synchronizer still holds in reset, so both must be lost.
-        quiet--;
-        data = {random128(), random128()};
-        side = 16'(random32());
-        valid = 1'b1;
-        credit = 1'b1;
+      if (ptn_credit) begin
+        credits++;
+        credits_returned++;
+        if (credits > CREDITS) begin
+          fault("ptn_credit returned a credit that was never taken");
+        end
       end
-      else begin
-        if (quiet > 0) begin
-          quiet--;
+      if (pts_valid) begin
+        beats_received++;
+        if (credits_ahead > 0) begin
+          credits_ahead--;
         end
-        if (ptn_credit) begin
-          credits++;
-          credits_returned++;
-          if (credits > CREDITS) begin
-            fault("ptn_credit returned a credit that was never taken");
-          end
-        end
-        if (pts_valid) begin
-          beats_received++;
+        else begin
           credit_due.push_back(int'(random_below(4)));
         end
-        for (int index = 0; index < credit_due.size(); index++) begin
-          if (credit_due[index] > 0) begin
-            credit_due[index]--;
-          end
+      end
+      for (int index = 0; index < credit_due.size(); index++) begin
+        if (credit_due[index] > 0) begin
+          credit_due[index]--;
         end
-        if (credit_due.size() > 0 && credit_due[0] == 0) begin
-          void'(credit_due.pop_front());
-          credit = 1'b1;
-        end
-        data = {random128(), random128()};
-        side = 16'(random32());
+      end
+      if (credit_due.size() > 0 && credit_due[0] == 0) begin
+        void'(credit_due.pop_front());
+        credit = 1'b1;
+      end
+      data = {random128(), random128()};
+      side = 16'(random32());
 
-        // In test mode the stages leave reset with the port, so a beat
-        // offered in the first cycle after release must pass. What was
-        // offered just before the reset is still lost, hence one quiet cycle.
-        if (enable && credits > 0 && (first_after_reset || chance(send_percent))) begin
-          valid = 1'b1;
-          credits--;
-          beats_sent++;
-          release_beats += int'(first_after_reset);
+      // The second edge after a release also samples a beat and a credit
+      if (first_after_reset && credits > 0) begin
+        valid = 1'b1;
+        credits--;
+        beats_sent++;
+        if (!credit) begin
+          credit = 1'b1;
+          credits_ahead++;
         end
+      end
+      else if (enable && credits > 0 && chance(send_percent)) begin
+        valid = 1'b1;
+        credits--;
+        beats_sent++;
       end
       first_after_reset = 1'b0;
     end

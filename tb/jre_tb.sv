@@ -2124,7 +2124,6 @@ module jre_tb;
     // Into test mode under every reset, so no gate opens under traffic
     assert_all_resets();
     test_mode = 1'b1;
-    u_pt.bypass = 1'b1;
     wait_core(4);
     @(posedge clk_core);
     #(period_ns * (0.05 + 0.9 * real'(random_below(1000)) / 1000.0));
@@ -2167,7 +2166,6 @@ module jre_tb;
     // Back to functional mode under every reset, then a short replay
     assert_all_resets();
     test_mode = 1'b0;
-    u_pt.bypass = 1'b0;
     wait_core(4);
     rst_pt_n = 1'b1;
     #(0.3 * period_ns);

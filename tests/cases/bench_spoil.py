@@ -9,8 +9,9 @@ import shutil
 import subprocess
 import sys
 
-# Each fault is inert in the other run: test_mode stays low in reset_alone,
-# and no replay runs across a control reset in test_mode.
+# The pass-through fault shows in every run. Each other fault is inert in the
+# run that does not list it: test_mode stays low in reset_alone, and no replay
+# runs across a control reset in test_mode.
 EDITS = [
     # No reset bypass in test mode
     ("rtl/jre_reset_sync.sv",
@@ -24,6 +25,14 @@ EDITS = [
     ("rtl/jre_coalesce_buf.sv",
      ".test_enable (test_mode),",
      ".test_enable (1'b0),"),
+
+    # Pass-through valid and credit stages cleared from the synchronizer
+    ("rtl/jre_passthrough.sv",
+     "    if (!rst_pt_n) begin\n      valid_first <= 1'b0;",
+     "    if (!pt_rst_n) begin\n      valid_first <= 1'b0;"),
+    ("rtl/jre_passthrough.sv",
+     "    if (!rst_pt_n) begin\n      credit_first <= 1'b0;",
+     "    if (!pt_rst_n) begin\n      credit_first <= 1'b0;"),
 
     # Event counters cleared by a control reset
     ("rtl/jre_csr.sv",
@@ -40,6 +49,8 @@ RUNS = [
     ]),
     ("+test=reset_alone +seed=8", [
         "after a control reset, previous snapshot",
+        "pts_valid 0, expected 1 two cycles after ptn_valid",
+        "ptn_credit 0, expected 1 two cycles after pts_credit",
     ]),
 ]
 
