@@ -86,7 +86,8 @@
       "+test=reset_alone +seed=8",
       "+test=reset_together +seed=9",
       "+test=single_bank +seed=10",
-      "+test=test_mode +seed=11"
+      "+test=test_mode +seed=11",
+      "+test=hot_page +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

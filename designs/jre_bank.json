@@ -62,7 +62,8 @@
       "+test=regs +seed=7",
       "+test=reset_alone +seed=8",
       "+test=reset_together +seed=9",
-      "+test=single_bank +seed=10"
+      "+test=single_bank +seed=10",
+      "+test=hot_page +seed=12"
     ],
     "instance": "dut.u_bank0"
   },

@@ -888,6 +888,25 @@ cycles in every cycle outside that reset.
        entry
      - reset bypass and pass-through release (DR-14, R2-4), the buffer's
        load at every edge, lines allocated after the windows written as sent
+   * - ``hot_page``
+     - a journal page of 508 records on 127 lines of bank 0, four to a
+       line, with the source idle for 2 to 20 cycles before its trailer, then
+       a torn page. A second replay sends 507 records to another bank in the
+       same way. A third sends 35 records in bank 3 and at once 508 on 127
+       lines of bank 3, which stream in while bank 3 still applies the 35.
+     - in each replay the large page's trailer accepted, DONE, END_REASON
+       TORN, LAST_SEQ of the large page, table image
+
+A trailer that is never accepted leaves ``tready`` low with no write
+outstanding, so only the bench's own bounds end such a replay. ``hot_page``
+sets them at about four times the expected time and clears a hung replay with
+all three resets, so that the next replay still runs. The first replay reaches
+its trailer about 530 cycles after START, then applies 508 records at one
+every two cycles (1,016 cycles) and flushes 127 dirty lines at eight per 105
+cycles (about 1,670), which is about 2,700 cycles to DONE. The trailer must
+therefore be accepted within 2,000 cycles of START and DONE must follow within
+10,000. In the third replay the large page is one page later in the stream and
+the 35 records add to the flush, so the bounds are 3,000 and 12,000 cycles.
 
 Bench figures
 """""""""""""

@@ -2078,6 +2078,94 @@ module jre_tb;
     run_replay(150000);
   endtask
 
+  // HOT PAGES
+  // Records on 127 lines of one bank, four to a line
+  function automatic jre_page hot_page(int bank, int count);
+    jre_page page;
+    bit taken [int unsigned];
+    page = journal_page();
+    while (page.lpn.size() < count) begin
+      logic [31:0] lpn;
+      lpn = random_lpn_in_bank(bank, 22) & ~32'd3;
+      if (!taken.exists(lpn[31:2])) begin
+        taken[lpn[31:2]] = 1'b1;
+        for (int entry = 0; entry < 4 && page.lpn.size() < count; entry++) begin
+          page.add_record(lpn | entry, random_ppa());
+        end
+      end
+    end
+    return page;
+  endfunction
+
+  // Trailer taken, then DONE with TORN at the next page
+  task automatic finish_hot_replay(int trailer, logic [31:0] last_seq, int take_limit, int done_limit);
+    int state;
+    int end_reason;
+    bit ready;
+    bit done;
+    wait_accepted(trailer + 1, take_limit);
+    wait_done(done_limit, done);
+
+    // A hung engine takes no START, so the resets clear it for the next replay
+    if (!done) begin
+      u_source.flush();
+      apply_reset(2);
+      return;
+    end
+    request_check(1, 1'b0);
+
+    read_status(state, end_reason, ready);
+    if (end_reason != END_TORN) begin
+      fail($sformatf("END_REASON %0d after the page behind the hot page, expected TORN", end_reason));
+    end
+    reg_expect(REG_LAST_SEQ, last_seq);
+  endtask
+
+  task automatic run_hot_page();
+    jre_page short_page;
+    jre_page page;
+    int bank;
+    int pause;
+    int trailer;
+    watchdog_ns = 80000.0;
+
+    // 508 records with a source pause before the trailer, then 507
+    for (int count = PAGE_SLOTS; count >= PAGE_SLOTS - 1; count--) begin
+      new_context(1);
+      send_snapshot();
+      bank = count == PAGE_SLOTS ? 0 : int'(random_range(1, 7));
+      page = hot_page(bank, count);
+      pause = int'(random_range(2, 20));
+      send_page(page, 0, pause);
+      trailer = stream_log.size() - 1;
+      send_bad_page("crc");
+      note($sformatf("%0d records in bank %0d, source pause of %0d cycles before the trailer", count, bank, pause));
+      begin_replay(1'b0);
+      finish_hot_replay(trailer, page.seq, 2000, 10000);
+    end
+
+    // 35 records in bank 3, then at once 508 on 127 lines of bank 3
+    new_context(1);
+    send_snapshot();
+    short_page = journal_page();
+    page = hot_page(3, PAGE_SLOTS);
+    for (int record = 0; record < 35; record++) begin
+      if (record % 3 == 0) begin
+        short_page.add_record(page.lpn[random_below(PAGE_SLOTS)], random_ppa());
+      end
+      else begin
+        short_page.add_record(random_lpn_in_bank(3, 22), random_ppa());
+      end
+    end
+    send_page(short_page);
+    send_page(page);
+    trailer = stream_log.size() - 1;
+    send_bad_page("crc");
+    note("35 records in bank 3, then at once 508 records in bank 3");
+    begin_replay(1'b0);
+    finish_hot_replay(trailer, page.seq, 3000, 12000);
+  endtask
+
   // TEST MODE
   // With test_mode high every reset synchronizer passes its port straight
   // through, so each domain leaves reset with its port and not two or three
@@ -2375,6 +2463,7 @@ module jre_tb;
       "reset_alone": run_reset_alone();
       "reset_together": run_reset_together();
       "single_bank": run_single_bank();
+      "hot_page": run_hot_page();
       "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
