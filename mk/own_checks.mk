@@ -15,12 +15,12 @@ OWN_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 OWN_STA = sta -no_init -no_splash -threads 4 -exit
 own_need = test -e $(1) || { echo "missing $(1)"; exit 1; }
 
-.PHONY: own-checks-bad check-slvt check-slvt-bad check-passthrough check-passthrough-bad check-clock-tree \
+.PHONY: own-checks-bad check-floorplan-top-final check-floorplan-top-final-bad check-slvt check-slvt-bad check-passthrough check-passthrough-bad check-clock-tree \
   check-clock-tree-bad check-ir-sum check-ir-sum-bad check-flat-timing check-flat-timing-bad \
   check-bank-utilization check-bank-utilization-bad eco-timing-bad eco-hold-bad eco-drc-nets-bad
 
 own-checks-bad: ## the bad case of every project check of the layout, each expected to fail
-	@failed=; for check in check-slvt-bad check-passthrough-bad check-clock-tree-bad check-ir-sum-bad \
+	@failed=; for check in check-floorplan-top-final-bad check-slvt-bad check-passthrough-bad check-clock-tree-bad check-ir-sum-bad \
 	                       check-flat-timing-bad check-bank-utilization-bad eco-timing-bad eco-hold-bad \
 	                       eco-drc-nets-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -45,6 +45,47 @@ $(OWN_WORK)/settings_jre_top.sh: $(TOP_CONFIG) | $(PLATFORM_STAMP)
 	  | sed -n "s/^\([A-Z_]*\): \(.*\)$$/\1='\2'/p" > $@.new
 	test $$(wc -l < $@.new) -eq 4
 	mv $@.new $@
+
+# FLOORPLAN OF THE FINAL TOP
+# The top's floorplan check on the database that its sign-off names. There
+# it also holds every routed signal wire to M7 and below, and a database
+# without wires fails (FLOORPLAN_ROUTED). A pass needs the check's own
+# summary line as well as its exit status.
+$(OWN_WORK)/floorplan_jre_top.txt: TOP_BANK = routed
+$(OWN_WORK)/floorplan_jre_top.txt: $(TOP_CONFIG) | $(PLATFORM_STAMP)
+	mkdir -p $(dir $@)
+	$(TOP_ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-JRE_GCELL_UM \
+	  | sed -n 's/^\([A-Z_]*\): /\1=/p' > $@.new
+	test $$(wc -l < $@.new) -eq 3
+	mv $@.new $@
+
+own_floorplan_top = FLOORPLAN_ODB=$(1) FLOW_SETTINGS=$(2) FLOORPLAN_ROUTED=1 $(OWN_OPENROAD) flow/jre_top/check_floorplan.tcl
+
+check-floorplan-top-final: $(OWN_WORK)/floorplan_jre_top.txt ## the top's floorplan check on its final routed database, wires included
+	@$(call own_need,$(OWN_TOP_ODB))
+	@status=0; $(call own_floorplan_top,$(OWN_TOP_ODB),$<) > $(OWN_WORK)/floorplan_jre_top.log 2>&1 || status=$$?; \
+	grep -v 'ODB-0227' $(OWN_WORK)/floorplan_jre_top.log; \
+	[ $$status -eq 0 ] && grep -q '^check_floorplan jre_top: [0-9]* checks, 0 failed$$' $(OWN_WORK)/floorplan_jre_top.log \
+	  || { echo "check_floorplan jre_top failed on $(OWN_TOP_ODB) (exit status $$status)"; exit 1; }
+
+# The spoiled copy of the final top has the faults of check-floorplan-top-bad
+# and a piece of M8 on ptn_valid's routed net. Each must fail.
+check-floorplan-top-final-bad: $(OWN_WORK)/floorplan_jre_top.txt ## check-floorplan-top-final, expected to fail on a spoiled copy of the final top
+	@$(call own_need,$(OWN_TOP_ODB))
+	mkdir -p $(OWN_WORK)/bad
+	SOURCE_ODB=$(OWN_TOP_ODB) BAD_ODB=$(OWN_WORK)/bad/floorplan_top.odb $(OWN_OPENROAD) tests/cases/floorplan_bad_top.tcl \
+	  > $(OWN_WORK)/bad/floorplan_top_spoil.log 2>&1 || { tail -20 $(OWN_WORK)/bad/floorplan_top_spoil.log; exit 1; }
+	@grep '^floorplan_bad_top: M8 wire added' $(OWN_WORK)/bad/floorplan_top_spoil.log \
+	  || { echo "the spoiler found no routed wire on ptn_valid's net"; exit 1; }
+	sed 's/^MAX_ROUTING_LAYER=.*/MAX_ROUTING_LAYER=M8/' $< > $(OWN_WORK)/bad/floorplan_top_settings.txt
+	! $(call own_floorplan_top,$(OWN_WORK)/bad/floorplan_top.odb,$(OWN_WORK)/bad/floorplan_top_settings.txt) \
+	  > $(OWN_WORK)/bad/floorplan_top.log 2>&1
+	@grep -E '^(FAIL|check_floorplan)' $(OWN_WORK)/bad/floorplan_top.log
+	@for miss in 'orientation u_bank5' 'channel between columns 2 and 3' 'pin sides' \
+	             'bank scan columns' 'pass-through stages' 'routing layer MAX' 'signal layers: 1 of'; do \
+	  grep -q "^FAIL $$miss" $(OWN_WORK)/bad/floorplan_top.log || { echo "the check missed: $$miss"; exit 1; }; \
+	done
+	@echo "check_floorplan jre_top failed on the spoiled final top as expected"
 
 # SLVT SHARE
 check-slvt: ## SLVT cells of each level's final database against the specification's 28 %

@@ -8,9 +8,9 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FULL = signoff run -j $(SIGNOFF_JOBS) --record
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS ?= scan-sim-bank scan-sim-top four-state gate-bench check-slvt check-passthrough check-clock-tree \
-  check-bank-utilization check-ir-sum check-flat-timing check-withdrawn scan-sim-bad four-state-bad gate-bench-bad \
-  own-checks-bad
+OWN_CHECKS ?= scan-sim-bank scan-sim-top four-state gate-bench check-floorplan-top-final check-slvt check-passthrough \
+  check-clock-tree check-bank-utilization check-ir-sum check-flat-timing check-withdrawn scan-sim-bad four-state-bad \
+  gate-bench-bad own-checks-bad
 
 .PHONY: signoff signoff-bank signoff-top signoff-layout own-checks
 

@@ -426,25 +426,55 @@ set power_layers [lsort -unique $power_layers]
 verdict [expr { "M7" in $power_layers && "M8" in $power_layers && "M9" in $power_layers }] \
   "supply layers" "straps on $power_layers"
 
-# Global-route guides exist only once the design is routed. Before that the
-# settings above are all there is to hold.
-set signal_high {}
+# SIGNAL WIRES
+# A routed database is held by its wires and a globally routed one by its
+# guides. A placed database has neither, so the settings above are all there
+# is to hold. With FLOORPLAN_ROUTED=1 the database must have wires, and the
+# item fails without them instead of being left out.
+set must_be_routed [expr { [info exists ::env(FLOORPLAN_ROUTED)] && $::env(FLOORPLAN_ROUTED) }]
+set decoder [odb::dbWireDecoder]
+set wire_high {}
+set guide_high {}
+set wired 0
 set guided 0
 foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} || [llength [$net getGuides]] == 0 } {
+  if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
-  incr guided
-  foreach guide [$net getGuides] {
-    if { [[$guide getLayer] getName] in {M8 M9} } {
-      lappend signal_high [$net getName]
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    incr wired
+    set layers {}
+    $decoder begin $wire
+    while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+      set layer [$decoder getLayer]
+      if { $layer ne "NULL" } {
+        dict set layers [$layer getName] 1
+      }
+    }
+    if { [dict exists $layers M8] || [dict exists $layers M9] || [dict exists $layers Pad] } {
+      lappend wire_high "[$net getName] ([lsort [dict keys $layers]])"
+    }
+  }
+  set guides [$net getGuides]
+  if { [llength $guides] > 0 } {
+    incr guided
+    foreach guide $guides {
+      if { [[$guide getLayer] getName] in {M8 M9 Pad} } {
+        lappend guide_high [$net getName]
+        break
+      }
     }
   }
 }
-if { $guided > 0 } {
-  set signal_high [lsort -unique $signal_high]
-  verdict [expr { [llength $signal_high] == 0 }] "signal layers" \
-    "[llength $signal_high] of $guided routed nets use M8 or M9 [lrange $signal_high 0 4]"
+if { $wired > 0 } {
+  verdict [expr { [llength $wire_high] == 0 }] "signal layers" \
+    "[llength $wire_high] of $wired routed nets have wires on M8, M9 or Pad [lrange $wire_high 0 4]"
+} elseif { $must_be_routed } {
+  verdict 0 "signal layers" "no signal net of [$block getName] has a routed wire, and FLOORPLAN_ROUTED is set"
+} elseif { $guided > 0 } {
+  verdict [expr { [llength $guide_high] == 0 }] "signal layers" \
+    "[llength $guide_high] of $guided globally routed nets have guides on M8, M9 or Pad [lrange $guide_high 0 4]"
 }
 
 puts "check_floorplan jre_top: $checks checks, $failures failed"

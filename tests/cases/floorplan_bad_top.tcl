@@ -1,7 +1,7 @@
-# A spoiled copy of the placed jre_top for the floorplan check: a south
-# bank turned R0, a bank moved into its channel, a master pin moved to the
-# west edge, a bank scan port moved into the column of its neighbour and a
-# pass-through flop taken out of the fence.
+# A spoiled copy of jre_top for the floorplan check: a south bank turned R0,
+# a bank moved into its channel, a master pin moved to the west edge, a bank
+# scan port moved into the column of its neighbour, a pass-through flop
+# taken out of the fence and, on a routed database, a signal wire on M8.
 read_db $::env(SOURCE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -55,5 +55,23 @@ foreach inst [$group getInsts] {
 }
 $group removeInst $flop
 $flop setLocation [expr { 100 * $dbu }] [expr { 80 * $dbu }]
+
+# SIGNAL WIRE
+# Only a routed database has wires. A 2 um piece of M8 joins the wire of
+# ptn_valid's net 1 um inside the north edge.
+set net [[$block findBTerm ptn_valid] getNet]
+set wire [$net getWire]
+if { $wire ne "NULL" } {
+  set box [[$block findBTerm ptn_valid] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { [[$block getDieArea] yMax] - $dbu }]
+  set encoder [odb::dbWireEncoder]
+  $encoder append $wire
+  $encoder newPath [[[ord::get_db] getTech] findLayer M8] ROUTED
+  $encoder addPoint $x $y
+  $encoder addPoint [expr { $x + 2 * $dbu }] $y
+  $encoder end
+  puts "floorplan_bad_top: M8 wire added to [$net getName]"
+}
 
 write_db $::env(BAD_ODB)
