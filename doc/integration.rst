@@ -531,8 +531,9 @@ the repository.
 view     levels                     notes
 =======  =========================  ==================================================
 GDS      ``jre_bank``, ``jre_top``  the top's with the eight banks merged
-LEF      ``jre_bank``               abstract with pins and obstructions
-Liberty  ``jre_bank``               one file per corner, slow, typical and fast
+LEF      ``jre_bank``, ``jre_top``  abstract with signal pins, supply pins and obstructions
+                                    over the whole outline
+Liberty  ``jre_bank``, ``jre_top``  one file per corner, slow, typical and fast
 netlist  ``jre_bank``, ``jre_top``  Verilog of the final layout
 SPEF     ``jre_bank``, ``jre_top``  one file per corner
 SDC      ``jre_bank``, ``jre_top``  one file per mode, ``func`` and ``shift``
@@ -567,6 +568,9 @@ file                                         written from
 ===========================================  ==============================================================
 ``jre_bank.lef``, ``jre_bank_CORNER.lib``    the top flow's rule for the bank views (``TOP_BANK=routed``),
                                              one session per corner
+``jre_top.lef``, ``jre_top_CORNER.lib``      the top's ECO database (``scripts/handoff/top_views.tcl``), one
+                                             session per corner with that corner's kit Liberty, the bank's
+                                             view of it and the final extraction
 ``jre_bank.gds``, ``jre_top.gds``            the ECO stage's final GDS, the top's with the eight banks merged
 ``jre_bank.v``, ``jre_top.v``                the ECO stage's final netlist, without fill, taps and decaps
 ``LEVEL_CORNER.spef``                        the ECO stage's final extraction
@@ -598,8 +602,16 @@ Notes for the integrator:
 - In both GDS files ``fakeram_256x64`` is placed but not defined, because
   the kit has its LEF only and the flow's merge lets that one cell through
   (``GDS_ALLOW_EMPTY``). No other cell is empty or undefined.
-- The bank's Liberty views list ``VDD`` and ``VSS`` as input pins without
-  timing, as ``write_timing_model`` writes them.
+- The Liberty views of both levels list ``VDD`` and ``VSS`` as input pins
+  without timing, as ``write_timing_model`` writes them.
+- Each level's Liberty views are written from its functional SDC without
+  the driving cell of its inputs, with the clock tree's insertion inside
+  every arc. They model the ``func`` mode only. The top's views take the
+  banks from the bank's views, so every arc through a bank rests on the
+  SRAM's typical model and is an estimate.
+- The top's LEF blocks M1 to M9 over its whole outline, as section Outline
+  and pins asks of the chip. Its signal pins are the edge pins of that
+  section, and its supply pins the M9 straps of section Power.
 
 The read-back runs every step and fails at the end if any failed.
 
@@ -608,15 +620,18 @@ step              tool      fails on
 ================  ========  ==================================================================
 files             shell     a view that is missing or empty
 manifest          Python    a file added, missing or changed since the manifest was written
-LEF, netlists     OpenROAD  a LEF that is cut short or warns, a netlist that warns while it
-                            links, bank pins other than the bank netlist's ports, other than
-                            7 SRAMs in the bank or 8 banks in the top, an open bank pin
-Liberty, SPEF     sta       bank pins other than the LEF's, a link that warns at any corner,
-                            a SPEF that warns or leaves a loaded driver unannotated
+LEF, netlists     OpenROAD  a LEF that is cut short or warns, supply pins other than ``VDD``
+                            and ``VSS``, a netlist that warns while it links, LEF pins other
+                            than the level's netlist ports, other than 7 SRAMs in the bank or
+                            8 banks in the top, an open bank pin
+top abstract      Python    any part of the top's outline that its LEF leaves open on one of
+                            M1 to M9 (``scripts/check_abstract.py``)
+Liberty, SPEF     sta       bank or top pins other than their LEF's, a link that warns at any
+                            corner, a SPEF that warns or leaves a loaded driver unannotated
 SDC               sta       any warning while reading (a name that matches nothing), any line
                             of ``check_setup``, unconstrained endpoints included
-Liberty corners   Python    an operating point other than the kit corner's, clock-to-output
-                            times not ordered fast, typical, slow
+Liberty corners   Python    in either level's views, an operating point other than the kit
+                            corner's, clock-to-output times not ordered fast, typical, slow
 GDS               KLayout   an unreadable file, another top cell, a bank outline other than
                             the LEF's size, SRAM or bank counts, an empty or undefined cell
                             other than ``fakeram_256x64``, a bank in the top other than the
@@ -624,7 +639,9 @@ GDS               KLayout   an unreadable file, another top cell, a bank outline
 ================  ========  ==================================================================
 
 ``make handoff-bad`` reads back a copy with the bank's LEF cut short, an
-empty bank GDS, a func SDC of the top that names a missing port and no fast
-SPEF of the top, and must fail on each. ``make check-withdrawn`` also reads
+empty bank GDS, a func SDC of the top that names a missing port, no fast
+SPEF of the top, a top LEF without the pin ``VSS`` and with M8 open along
+its west edge, and the top's slow Liberty in place of its fast one, and must
+fail on each. ``make check-withdrawn`` also reads
 ``build/handoff`` once it exists, its Liberty, SPEF and SDC with
 ``scripts/handoff/withdrawn_views.py``.

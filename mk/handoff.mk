@@ -1,7 +1,9 @@
 # HAND-OFF VIEWS
-# The bank's LEF and Liberty come from the top flow's own views rule. The
-# top's layout is taken as it stands, so a missing database stops the target
-# rather than starting the top's flow.
+# The bank's LEF and Liberty come from the top flow's own views rule, and
+# the top's are written here from its final database, one session per
+# corner (scripts/handoff/top_views.tcl). The top's layout is taken as it
+# stands, so a missing database stops the target rather than starting the
+# top's flow.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_STAGE := $(HANDOFF_WORK)/staging
@@ -36,11 +38,15 @@ HANDOFF_FILES = MANIFEST.txt \
   jre_bank/jre_bank.lef jre_bank/jre_bank.gds jre_bank/jre_bank.v \
   $(foreach corner,$(HANDOFF_CORNERS),jre_bank/jre_bank_$(corner).lib jre_bank/jre_bank_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),jre_bank/jre_bank_$(mode).sdc) \
-  jre_top/jre_top.gds jre_top/jre_top.v \
-  $(foreach corner,$(HANDOFF_CORNERS),jre_top/jre_top_$(corner).spef) \
+  jre_top/jre_top.lef jre_top/jre_top.gds jre_top/jre_top.v \
+  $(foreach corner,$(HANDOFF_CORNERS),jre_top/jre_top_$(corner).lib jre_top/jre_top_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),jre_top/jre_top_$(mode).sdc)
 
 handoff_need = test -s $(1) || { echo "missing $(1)"; exit 1; }
+
+# The top routes signals up to M7 and has its supply mesh on M8 and M9, so
+# its abstract blocks every one of those layers over the whole outline.
+HANDOFF_TOP_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9
 
 .PHONY: handoff handoff-views handoff-check handoff-bad
 
@@ -106,6 +112,24 @@ handoff-views: $(HANDOFF_WORK)/kit.sh ## write the hand-off views and their mani
 	    [ $$status -eq 0 ] && grep -q '^handoff sdc: .* written to' $$log || { echo "handoff sdc $$level $$mode stopped"; tail -5 $$log; exit 1; }; \
 	  done; \
 	done
+# The top holds no SRAM of its own, so its sessions read the kit without the
+# SRAM's Liberty, and the bank's view of the same corner for the banks.
+	@set -a; . $(HANDOFF_WORK)/kit.sh; set +a; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  libs=$${corner^^}_LIB_FILES; log=$(HANDOFF_WORK)/logs/top_views_$$corner.log; \
+	  kit=$$(tr ' ' '\n' <<< "$${!libs}" | grep -v '/fakeram_'); \
+	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_TOP_ODB) HANDOFF_SPEF=$(HANDOFF_TOP_SPEF) \
+	  HANDOFF_SDC="constraints/jre_top/func.sdc constraints/jre_top/scan_ports.sdc" \
+	  HANDOFF_SDC_COPY=$(HANDOFF_WORK)/logs/jre_top_$$corner.sdc \
+	  HANDOFF_LIBS="$$kit $(HANDOFF_STAGE)/jre_bank/jre_bank_$$corner.lib" HANDOFF_OUT=$(HANDOFF_STAGE)/jre_top \
+	  HANDOFF_WRITE_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	    $(HANDOFF_OPENROAD) scripts/handoff/top_views.tcl > $$log 2>&1; \
+	  status=$$?; grep '^handoff top views' $$log; \
+	  [ $$status -eq 0 ] && grep -q "^handoff top views: jre_top_$$corner.lib written" $$log \
+	    || { echo "handoff top views $$corner stopped"; tail -5 $$log; exit 1; }; \
+	done
+	python3 scripts/check_abstract.py $(HANDOFF_STAGE)/jre_top/jre_top.lef jre_top --layers $(HANDOFF_TOP_LAYERS) \
+	  --pin-edge south north west east
 	python3 scripts/handoff/manifest.py $(HANDOFF_STAGE) \
 	  --source jre_bank:database:$(HANDOFF_BANK_ODB) --source jre_bank:abstract:$(HANDOFF_BANK_VIEWS)/jre_bank.lef \
 	  --source jre_bank:gds:$(HANDOFF_BANK_GDS) \
@@ -146,9 +170,11 @@ handoff-check: $(HANDOFF_WORK)/kit.sh ## read the views in build/handoff back wi
 	for level in jre_bank jre_top; do \
 	  HANDOFF_LEVEL=$$level HANDOFF_TECH_LEF=$$TECH_LEF HANDOFF_CELL_LEFS="$$SC_LEF $$ADDITIONAL_LEFS" \
 	  HANDOFF_BANK_LEF=$$dir/jre_bank/jre_bank.lef HANDOFF_NETLIST=$$dir/$$level/$$level.v \
-	  HANDOFF_PINS=$$logs/jre_bank_pins.txt \
+	  HANDOFF_PINS=$$logs/jre_bank_pins.txt HANDOFF_TOP_LEF=$$dir/jre_top/jre_top.lef HANDOFF_TOP_PINS=$$logs/jre_top_pins.txt \
 	    step openroad_$$level "^read_back $$level lef and netlist: PASS" $(HANDOFF_OPENROAD) scripts/handoff/read_back_openroad.tcl; \
 	done; \
+	step abstract_jre_top '^check_abstract jre_top: PASS' python3 scripts/check_abstract.py $$dir/jre_top/jre_top.lef jre_top \
+	  --layers $(HANDOFF_TOP_LAYERS) --pin-edge south north west east; \
 	for level in jre_bank jre_top; do \
 	  HANDOFF_LEVEL=$$level HANDOFF_NETLIST=$$dir/$$level/$$level.v HANDOFF_PINS=$$logs/jre_bank_pins.txt \
 	  HANDOFF_LIBS_slow="$(call handoff_libs,slow)" HANDOFF_LIBS_typical="$(call handoff_libs,typical)" \
@@ -156,7 +182,9 @@ handoff-check: $(HANDOFF_WORK)/kit.sh ## read the views in build/handoff back wi
 	  HANDOFF_SPEF_slow=$$dir/$$level/$${level}_slow.spef HANDOFF_SPEF_typical=$$dir/$$level/$${level}_typical.spef \
 	  HANDOFF_SPEF_fast=$$dir/$$level/$${level}_fast.spef \
 	  HANDOFF_BANK_LIB_slow=$$dir/jre_bank/jre_bank_slow.lib HANDOFF_BANK_LIB_typical=$$dir/jre_bank/jre_bank_typical.lib \
-	  HANDOFF_BANK_LIB_fast=$$dir/jre_bank/jre_bank_fast.lib \
+	  HANDOFF_BANK_LIB_fast=$$dir/jre_bank/jre_bank_fast.lib HANDOFF_TOP_PINS=$$logs/jre_top_pins.txt \
+	  HANDOFF_TOP_LIB_slow=$$dir/jre_top/jre_top_slow.lib HANDOFF_TOP_LIB_typical=$$dir/jre_top/jre_top_typical.lib \
+	  HANDOFF_TOP_LIB_fast=$$dir/jre_top/jre_top_fast.lib \
 	    step sta_$$level "^read_back $$level liberty and spef: PASS" $(HANDOFF_STA) scripts/handoff/read_back_sta.tcl; \
 	  for mode in $(HANDOFF_MODES); do \
 	    libs="$(call handoff_libs,slow)"; [ $$level = jre_top ] && libs="$$libs $$dir/jre_bank/jre_bank_slow.lib"; \
@@ -166,10 +194,12 @@ handoff-check: $(HANDOFF_WORK)/kit.sh ## read the views in build/handoff back wi
 	  done; \
 	done; \
 	kit() { tr ' ' '\n' <<< "$$1" | grep -m1 '/asap7sc7p5t_INVBUF_RVT_'; }; \
-	step liberty '^liberty_corners: PASS' python3 scripts/handoff/liberty_corners.py \
-	  --slow $$dir/jre_bank/jre_bank_slow.lib --typical $$dir/jre_bank/jre_bank_typical.lib \
-	  --fast $$dir/jre_bank/jre_bank_fast.lib --kit-slow $$(kit "$$SLOW_LIB_FILES") \
-	  --kit-typical $$(kit "$$TYPICAL_LIB_FILES") --kit-fast $$(kit "$$FAST_LIB_FILES"); \
+	for level in jre_bank jre_top; do \
+	  step liberty_$$level "^liberty_corners $$level: PASS" python3 scripts/handoff/liberty_corners.py --level $$level \
+	    --slow $$dir/$$level/$${level}_slow.lib --typical $$dir/$$level/$${level}_typical.lib \
+	    --fast $$dir/$$level/$${level}_fast.lib --kit-slow $$(kit "$$SLOW_LIB_FILES") \
+	    --kit-typical $$(kit "$$TYPICAL_LIB_FILES") --kit-fast $$(kit "$$FAST_LIB_FILES"); \
+	done; \
 	step gds '^read_back gds: PASS' $(HANDOFF_PYTHON) scripts/handoff/read_back_gds.py \
 	  --bank-gds $$dir/jre_bank/jre_bank.gds --top-gds $$dir/jre_top/jre_top.gds \
 	  --bank-lef $$dir/jre_bank/jre_bank.lef --allow-empty $(HANDOFF_ALLOW_EMPTY); \
@@ -178,9 +208,11 @@ handoff-check: $(HANDOFF_WORK)/kit.sh ## read the views in build/handoff back wi
 
 # BAD CASE
 # A copy of build/handoff with the bank's LEF cut short, an empty bank GDS,
-# a func SDC of the top that names a port the top does not have and no fast
-# SPEF of the top. The read-back must fail on each of them, and on each
-# spoiled file against the manifest, while the views left alone still pass.
+# a func SDC of the top that names a port the top does not have, no fast
+# SPEF of the top, a top LEF without the pin VSS and with M8 open along its
+# west edge, and the top's slow Liberty in place of its fast one. The
+# read-back must fail on each of them, and on each spoiled file against the
+# manifest, while the views left alone still pass.
 # The withdrawn-shape reader of the text views must fail on a Liberty view
 # that names fakeram_256x128.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
@@ -193,12 +225,16 @@ handoff-bad: $(HANDOFF_WORK)/kit.sh ## the hand-off read-back, expected to fail 
 	! $(MAKE) --no-print-directory HANDOFF_CHECK=$(HANDOFF_BAD)/views HANDOFF_CHECK_LOGS=$(HANDOFF_BAD)/logs \
 	  handoff-check > $(HANDOFF_BAD)/check.log 2>&1
 	@grep -E '^(FAIL|handoff-check)' $(HANDOFF_BAD)/check.log
-	@for miss in 'FAIL lef/end_library: jre_bank.lef' \
+	@for miss in 'FAIL lef/jre_bank/end_library: jre_bank.lef' \
 	             'FAIL gds/jre_bank/cells: empty cells ..jre_bank..,' 'FAIL gds/jre_top/bank: ' \
 	             'FAIL sdc/unmatched: jre_top_func.sdc: 1 warnings.*s_axis_tuser' \
 	             'FAIL files/jre_top/jre_top_fast.spef: missing' 'FAIL inputs: missing .*jre_top_fast.spef' \
+	             'FAIL lef/jre_top/supplies: supply pins: VDD$$' 'FAIL abstract/M8: ' \
+	             'FAIL liberty/jre_top/fast/operating_point: ' \
 	             'FAIL manifest/jre_bank/jre_bank.lef: size or sha256' 'FAIL manifest/jre_top/jre_top_fast.spef: missing' \
-	             'PASS liberty/order' 'PASS gds/jre_top/banks' 'PASS sdc/unconstrained_endpoints' \
+	             'FAIL manifest/jre_top/jre_top.lef: size or sha256' 'FAIL manifest/jre_top/jre_top_fast.lib: size or sha256' \
+	             'PASS liberty/jre_bank/order' 'PASS abstract/M9' 'PASS lef/jre_top/macro' \
+	             'PASS gds/jre_top/banks' 'PASS sdc/unconstrained_endpoints' \
 	             'read_back jre_bank func sdc: PASS' 'read_back jre_top shift sdc: PASS'; do \
 	  cat $(HANDOFF_BAD)/check.log $(HANDOFF_BAD)/logs/*.log | grep -q -- "$$miss" \
 	    || { echo "the read-back missed: $$miss"; exit 1; }; \

@@ -66,7 +66,8 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("macro")
     parser.add_argument("--layers", nargs="+", required=True)
-    parser.add_argument("--pin-edge", choices=["south", "north", "west", "east"], default="south")
+    parser.add_argument("--pin-edge", nargs="+", choices=["south", "north", "west", "east"], default=["south"],
+                        help="the edges whose pins count as covered")
     args = parser.parse_args()
 
     try:
@@ -78,14 +79,17 @@ def main():
         print(f"FAIL abstract: no MACRO {args.macro} with a SIZE in {args.lef}")
         return 1
 
-    # Pin shapes count as covered only on the spine edge
+    # Pin shapes count as covered only on the pin edges
     width, height = size
-    on_edge = {
+    touches = {
         "south": lambda r: r[1] <= 1e-6,
         "north": lambda r: r[3] >= height - 1e-6,
         "west": lambda r: r[0] <= 1e-6,
         "east": lambda r: r[2] >= width - 1e-6,
-    }[args.pin_edge]
+    }
+
+    def on_edge(rectangle):
+        return any(touches[edge](rectangle) for edge in args.pin_edge)
 
     failed = 0
     for layer in args.layers:
@@ -101,6 +105,7 @@ def main():
                   f"({widest[0]:.3f}, {widest[1]:.3f}) to ({widest[2]:.3f}, {widest[3]:.3f})")
         else:
             print(f"PASS abstract/{layer}: blocked over the whole {width} x {height} um outline")
+    print(f"check_abstract {args.macro}: {f'FAIL ({failed})' if failed else 'PASS'}")
     return 1 if failed else 0
 
 

@@ -34,65 +34,74 @@ foreach corner $corners {
   }
 }
 
-# BANK LIBERTY
-# The top links with the bank's views, whose pins must be the abstract's.
-if { $level eq "jre_top" } {
-  need_files HANDOFF_PINS
-  set lef_pins {}
-  set stream [open $::env(HANDOFF_PINS)]
+# MACRO LIBERTY
+# Each corner's view of a macro must have the pins of its abstract, listed
+# by the LEF read-back.
+proc read_pins { pins_file } {
+  set pins {}
+  set stream [open $pins_file]
   foreach line [split [string trim [read $stream]] \n] {
-    dict set lef_pins [lindex $line 0] [lindex $line 1]
+    dict set pins [lindex $line 0] [lindex $line 1]
   }
   close $stream
+  return $pins
+}
 
+proc check_view { macro corner lib lef_pins } {
+  if { ![file readable $lib] } {
+    fail liberty/$macro/$corner "missing $lib"
+    return
+  }
+  if { ![read_clean liberty/$macro/$corner [list read_liberty -corner $corner $lib]] } {
+    return
+  }
+  set cell [lindex [get_lib_cells -quiet ${macro}_$corner/$macro] 0]
+  if { $cell eq "" } {
+    fail liberty/$macro/$corner "[file tail $lib] has no cell $macro in a library ${macro}_$corner"
+    return
+  }
+  set lib_pins {}
+  foreach pin [get_lib_pins -of_objects $cell] {
+    if { ![$pin is_bus] && ![$pin is_bundle] } {
+      dict set lib_pins [get_name $pin] [get_property $pin direction]
+    }
+  }
+  set missing {}
+  set extra {}
+  set turned {}
+  set supplies {}
+  dict for {pin direction} $lef_pins {
+    if { $direction eq "supply" } {
+      if { [dict exists $lib_pins $pin] } {
+        lappend supplies "$pin [dict get $lib_pins $pin]"
+      }
+    } elseif { ![dict exists $lib_pins $pin] } {
+      lappend missing $pin
+    } elseif { [dict get $lib_pins $pin] ne $direction } {
+      lappend turned "$pin [dict get $lib_pins $pin]"
+    }
+  }
+  dict for {pin direction} $lib_pins {
+    if { ![dict exists $lef_pins $pin] } {
+      lappend extra $pin
+    }
+  }
+  set text "[file tail $lib]: [dict size $lib_pins] pins of $macro against [dict size $lef_pins] in the LEF"
+  foreach {label names} [list "supply pins as signal pins" $supplies "missing" $missing "not in the LEF" $extra \
+                              "other direction" $turned] {
+    if { [llength $names] > 0 } {
+      append text ", $label: [lrange $names 0 4]"
+    }
+  }
+  judge [expr { [llength $missing] + [llength $extra] + [llength $turned] == 0 }] liberty/$macro/$corner $text
+}
+
+# The top links with the bank's views.
+if { $level eq "jre_top" } {
+  need_files HANDOFF_PINS
+  set bank_pins [read_pins $::env(HANDOFF_PINS)]
   foreach corner $corners {
-    set lib $::env(HANDOFF_BANK_LIB_$corner)
-    if { ![file readable $lib] } {
-      fail liberty/$corner "missing $lib"
-      continue
-    }
-    if { ![read_clean liberty/$corner [list read_liberty -corner $corner $lib]] } {
-      continue
-    }
-    set cell [lindex [get_lib_cells -quiet jre_bank_$corner/jre_bank] 0]
-    if { $cell eq "" } {
-      fail liberty/$corner "[file tail $lib] has no cell jre_bank in a library jre_bank_$corner"
-      continue
-    }
-    set lib_pins {}
-    foreach pin [get_lib_pins -of_objects $cell] {
-      if { ![$pin is_bus] && ![$pin is_bundle] } {
-        dict set lib_pins [get_name $pin] [get_property $pin direction]
-      }
-    }
-    set missing {}
-    set extra {}
-    set turned {}
-    set supplies {}
-    dict for {pin direction} $lef_pins {
-      if { $direction eq "supply" } {
-        if { [dict exists $lib_pins $pin] } {
-          lappend supplies "$pin [dict get $lib_pins $pin]"
-        }
-      } elseif { ![dict exists $lib_pins $pin] } {
-        lappend missing $pin
-      } elseif { [dict get $lib_pins $pin] ne $direction } {
-        lappend turned "$pin [dict get $lib_pins $pin]"
-      }
-    }
-    dict for {pin direction} $lib_pins {
-      if { ![dict exists $lef_pins $pin] } {
-        lappend extra $pin
-      }
-    }
-    set text "[file tail $lib]: [dict size $lib_pins] pins of jre_bank against [dict size $lef_pins] in the LEF"
-    foreach {label names} [list "supply pins as signal pins" $supplies "missing" $missing "not in the LEF" $extra \
-                                "other direction" $turned] {
-      if { [llength $names] > 0 } {
-        append text ", $label: [lrange $names 0 4]"
-      }
-    }
-    judge [expr { [llength $missing] + [llength $extra] + [llength $turned] == 0 }] liberty/$corner $text
+    check_view jre_bank $corner $::env(HANDOFF_BANK_LIB_$corner) $bank_pins
   }
 }
 
@@ -143,5 +152,19 @@ foreach corner $corners {
     append text " ([lrange $loaded 0 4])"
   }
   judge [expr { [llength $loaded] == 0 && $partial == 0 }] spef/$corner "$text, $partial partly annotated"
+}
+
+# TOP LIBERTY
+# Read once the netlist is linked, so that the top's own cell never stands
+# in for its module.
+if { $level eq "jre_top" } {
+  if { ![file readable $::env(HANDOFF_TOP_PINS)] } {
+    fail liberty/jre_top "missing $::env(HANDOFF_TOP_PINS), the pins of the top's LEF"
+  } else {
+    set top_pins [read_pins $::env(HANDOFF_TOP_PINS)]
+    foreach corner $corners {
+      check_view jre_top $corner $::env(HANDOFF_TOP_LIB_$corner) $top_pins
+    }
+  }
 }
 finish

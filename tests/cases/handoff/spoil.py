@@ -48,6 +48,45 @@ def main():
     # MISSING SPEF
     replace(os.path.join(bad, "jre_top", "jre_top_fast.spef"))
 
+    # TOP LEF WITHOUT PIN VSS AND WITH M8 OPEN AT THE WEST EDGE
+    with open(os.path.join(good, "jre_top", "jre_top.lef")) as stream:
+        lines = stream.read().splitlines(keepends=True)
+    kept = []
+    in_pin = False
+    in_obs = False
+    layer = None
+    removed = opened = 0
+    for line in lines:
+        words = line.split()
+        if words[:2] == ["PIN", "VSS"]:
+            in_pin = True
+        if in_pin:
+            if words[:2] == ["END", "VSS"]:
+                in_pin = False
+                removed += 1
+            continue
+        if words[:1] == ["OBS"]:
+            in_obs = True
+        elif in_obs and words == ["END"]:
+            in_obs = False
+        elif in_obs and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif in_obs and layer == "M8" and words[:1] == ["RECT"]:
+            words[1] = f"{float(words[1]) + 5.0:.3f}"
+            line = "      " + " ".join(words) + "\n"
+            opened += 1
+        kept.append(line)
+    if removed != 1 or opened != 1:
+        raise SystemExit(f"spoil: the top's LEF has {removed} PIN VSS and {opened} M8 obstructions, not one of each")
+    with open(replace(os.path.join(bad, "jre_top", "jre_top.lef")), "w") as stream:
+        stream.writelines(kept)
+
+    # TOP FAST LIBERTY WRITTEN AT THE SLOW CORNER
+    with open(os.path.join(good, "jre_top", "jre_top_slow.lib")) as stream:
+        text = stream.read()
+    with open(replace(os.path.join(bad, "jre_top", "jre_top_fast.lib")), "w") as stream:
+        stream.write(text)
+
     # LIBERTY NAMING THE WITHDRAWN SHAPE
     os.makedirs(arguments.withdrawn, exist_ok=True)
     with open(os.path.join(good, "jre_bank", "jre_bank_slow.lib")) as stream:
@@ -56,7 +95,8 @@ def main():
         raise SystemExit("spoil: the slow Liberty view does not end its library group")
     with open(os.path.join(arguments.withdrawn, "jre_bank_slow.lib"), "w") as stream:
         stream.write(text[:-1] + '  cell ("fakeram_256x128") {\n    area : 1411.2;\n  }\n}\n')
-    print(f"spoil: {bad} holds a cut LEF, an empty bank GDS, a func SDC with a missing port and no fast SPEF of the top")
+    print(f"spoil: {bad} holds a cut bank LEF, an empty bank GDS, a func SDC with a missing port, no fast SPEF of the top, "
+          f"a top LEF without VSS and with M8 open, and the top's slow Liberty as its fast one")
 
 
 if __name__ == "__main__":
