@@ -150,6 +150,7 @@ $(TOP_VIEWS)/jre_bank.lef: $(TOP_BANK_DB_$(TOP_BANK)) $(TOP_WORK)/bank_settings.
 	  $(TOP_OPENROAD) scripts/check_clock_tree.tcl > $(TOP_VIEWS)/clock_slow.log 2>&1; \
 	grep '^flops clk_core ' $(TOP_VIEWS)/clock_slow.txt \
 	  || { tail -20 $(TOP_VIEWS)/clock_slow.log; echo "no clock arrivals of the bank's flops"; exit 1; })
+	set -a; . $(TOP_WORK)/bank_settings.sh; set +a; test -n "$$MAX_ROUTING_LAYER" && \
 	python3 scripts/check_abstract.py $(TOP_VIEWS)/jre_bank.lef jre_bank --layers $$(seq -f 'M%g' 1 $${MAX_ROUTING_LAYER#M}) \
 	  || { mv $(TOP_VIEWS)/jre_bank.lef $(TOP_VIEWS)/jre_bank.lef.failed; exit 1; }
 
