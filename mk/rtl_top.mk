@@ -20,7 +20,7 @@ lint-top: ## lint the top's engine units with Verilator and Yosys
 
 elab-top: ## lint and elaborate jre_top with every unit and bank (warnings in the top's own files fail)
 	@mkdir -p $(TOP_BUILD)
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-fatal --top-module jre_top $(TOP_DESIGN_FILES) >$(TOP_BUILD)/jre_top.lint.log 2>&1
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-fatal --top-module jre_top tests/unit/top/lint.vlt $(TOP_DESIGN_FILES) >$(TOP_BUILD)/jre_top.lint.log 2>&1
 	@grep -E '^%(Warning|Error)' $(TOP_BUILD)/jre_top.lint.log || true
 	@! grep -E '^%(Warning|Error)[^:]*: rtl/(jre_top|jre_pkg|$(subst $(eval) ,|,$(TOP_UNITS)))\.sv' $(TOP_BUILD)/jre_top.lint.log >/dev/null
 	yosys -q -l $(TOP_BUILD)/jre_top.yosys.log -p "read_slang $(TOP_DESIGN_FILES); hierarchy -check -top jre_top; proc; check -assert"
