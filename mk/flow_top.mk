@@ -226,6 +226,10 @@ TOP_ECO_HOLD_MARGIN ?= 5
 # routing.
 TOP_ECO_SWAP_HOLD_MARGIN ?= 10
 TOP_ECO_SWAP_HOLD_SETUP_KEEP ?= 20
+# The driver of a pin over the Liberty's slew limit gets a faster threshold
+# voltage. The flow repairs slew last after global routing, and a driver of a
+# bank pin 137 um away came out of the detailed route 18.6 ps over the limit.
+TOP_ECO_SLEW_SWAPS ?= 1
 TOP_ECO_SCRIPTS = $(addprefix flow/common/,eco_extract.tcl eco_load.tcl eco_hold.tcl eco_drc_nets.tcl eco_route.tcl eco_timing.tcl eco_apply.tcl)
 
 .PHONY: top-eco
@@ -259,6 +263,7 @@ endif
 	JRE_ECO_IN=$(abspath $(TOP_ECO_RESULTS))/6_0_hold.odb \
 	JRE_ECO_OUT=$(abspath $(TOP_ECO_RESULTS))/6_1_fill.odb JRE_ECO_SETUP_MARGIN=5 \
 	JRE_ECO_HOLD_MARGIN=$(TOP_ECO_SWAP_HOLD_MARGIN) JRE_ECO_HOLD_SETUP_KEEP=$(TOP_ECO_SWAP_HOLD_SETUP_KEEP) \
+	JRE_ECO_SLEW_SWAPS=$(TOP_ECO_SLEW_SWAPS) \
 	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
 	@grep '^jre eco' $(TOP_ECO_LOGS)/6_0_eco.log
 	@test -f $(TOP_ECO_RESULTS)/6_1_fill.odb.swaps && grep -q '^jre eco: written' $(TOP_ECO_LOGS)/6_0_eco.log \

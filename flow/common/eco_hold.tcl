@@ -12,7 +12,8 @@
 #      while keeping JRE_ECO_SETUP_MARGIN of setup (both in ps).
 #   3. The new buffers are legalized with every other cell locked, the wires
 #      of each net whose pins changed are removed, and the incremental global
-#      route and the detailed router route those nets only.
+#      route and the detailed router route those nets only, together with
+#      any net that the repair left without its wire.
 #   4. Fill goes back, supplies are connected, and the router's remaining
 #      violations are counted from its report; the stage fails on any.
 # The signal nets that the report of the detailed route which made the
@@ -95,9 +96,28 @@ foreach inst [$block getInsts] {
   dict set old_insts [$inst getName] 1
 }
 
+set wired_before {}
+foreach net [$block getNets] {
+  if { [$net getWire] ne "NULL" } {
+    lappend wired_before [$net getName]
+  }
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# The resizer can drop the wire of a net whose pins it leaves as they were
+# (two such nets were left open at ca96c26), so those are routed again too.
+set unwired {}
+foreach name $wired_before {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] eq "NULL" } {
+    lappend unwired $name
+  }
+}
+puts "jre eco: [llength $unwired] nets lost their wire in the repair and are routed again: [lrange $unwired 0 9]"
+set drc_nets [concat $drc_nets $unwired]
 
 set new_cells {}
 set locked {}

@@ -190,6 +190,75 @@ if { [info exists ::env(JRE_ECO_HOLD_MARGIN)] && $::env(JRE_ECO_HOLD_MARGIN) ne 
   puts "jre eco: $hold_swaps cells swapped to a slower threshold voltage for hold"
 }
 
+# SLEW BY SWAPS
+# With JRE_ECO_SLEW_SWAPS set to 1, the driver of every pin whose slew is over
+# the Liberty's limit at any corner gets the next faster threshold voltage
+# (R to L, L to SL), for at most five rounds. A count of violations that the
+# report's lines do not account for stops the stage.
+proc jre_eco_faster { name } {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if { [string match "*$from" $name] } {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc jre_eco_slew_swaps { } {
+  set db [ord::get_db]
+  set swapped 0
+  for { set round 0 } { $round < 5 } { incr round } {
+    set count [sta::max_slew_violation_count]
+    if { $count == 0 } {
+      break
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if { ![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+        continue
+      }
+      set pin [get_pins $name]
+      if { [get_property $pin direction] ne "output" } {
+        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      if { [llength $pin] == 1 } {
+        lappend drivers [get_full_name $pin]
+      }
+    }
+    set drivers [lsort -unique $drivers]
+    if { [llength $drivers] == 0 } {
+      error "jre eco: $count slew violations, but no driving cell read from the report:\n$text"
+    }
+    set changed 0
+    foreach name $drivers {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+      set master [$inst getMaster]
+      set faster [jre_eco_faster [$master getName]]
+      if { [$master isBlock] || $faster eq "" || [$db findMaster $faster] eq "NULL" } {
+        puts "jre eco: slew over its limit behind $name ([$master getName]), no faster variant"
+        continue
+      }
+      $inst swapMaster [$db findMaster $faster]
+      puts "jre eco: slew over its limit behind $name, [$inst getName] to $faster"
+      incr changed
+    }
+    incr swapped $changed
+    if { $changed == 0 } {
+      break
+    }
+  }
+  return $swapped
+}
+
+if { [info exists ::env(JRE_ECO_SLEW_SWAPS)] && $::env(JRE_ECO_SLEW_SWAPS) eq "1" } {
+  set slew_swaps [jre_eco_slew_swaps]
+  puts "jre eco: $slew_swaps cells swapped to a faster threshold voltage for slew,\
+    [sta::max_slew_violation_count] slews still over their limit"
+}
+
 set changed 0
 set swaps {}
 set insts [$block getInsts]
