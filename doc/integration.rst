@@ -10,14 +10,17 @@ south on a clock of its own. These notes give what the chip must provide
 around the block. The ports, the page format and the registers are given in
 the interface specification.
 
-Every figure below names the run that gave it. The views of release 1.0 come
-from ``make signoff`` at commit c20e8d4 (run record of make signoff at 73d10a5
-and c20e8d4), in which both levels pass the signoff command but the project's
-clock tree check fails on ``clk_core``'s insertion (522.8 ps against 500 ps),
-so the design is not signed off. The clock insertion table below and the
-floorplan are from that run. Most other figures come from the top's fifth
-layout pass, built and checked by one ``make signoff`` at commit a784731 (run
-record of the top's fifth pass), and name it.
+Every figure below names the run that gave it. The views and figures below
+come from ``make signoff`` at commit a06280e (run record of make signoff on a
+clean checkout with the dispatch and pass-through mends), in which the RTL
+carries the dispatch window count and the pass-through reset mends. Both
+levels pass the signoff command in that run. The project's own checks of the
+run had not finished when these notes were written, so the floorplan, the
+clock insertion table, the scan chains and the summed drop still come from
+older runs, which they name: ``make signoff`` at c20e8d4 (run record of make
+signoff at 73d10a5 and c20e8d4) and the top's fifth layout pass, built and
+checked by one ``make signoff`` at commit a784731 (run record of the top's
+fifth pass).
 
 Outline and pins
 ----------------
@@ -124,7 +127,7 @@ bump map differs must run the top's drop analysis again with its own points.
 The specification's static drop limit of 2.5 % per rail is shared between the
 levels, because their drops add: 1.0 % inside a bank and 1.5 % in the top.
 
-.. list-table:: Static IR drop, fifth pass
+.. list-table:: Static IR drop
    :header-rows: 1
    :widths: 22 10 20 20 28
 
@@ -135,26 +138,26 @@ levels, because their drops add: 1.0 % inside a bank and 1.5 % in the top.
      - run
    * - ``jre_bank``
      - 1.0 %
-     - 0.72 % (5.07 mV)
-     - 0.67 % (4.69 mV)
-     - bank sign-off run, ``make signoff`` at a784731
+     - 0.69 % (4.82 mV)
+     - 0.49 % (3.42 mV)
+     - bank sign-off run, ``make signoff`` at a06280e
    * - ``jre_top``
      - 1.5 %
-     - 0.81 % (5.69 mV)
-     - 0.86 % (6.04 mV)
+     - 0.72 % (5.05 mV)
+     - 0.91 % (6.39 mV)
      - top sign-off run, the same ``make signoff``
    * - bank and top summed
      - 2.5 %
      - 1.54 %
      - 1.53 %
-     - ``check-ir-sum`` on those figures
+     - ``check-ir-sum`` in ``make signoff`` at a784731, on that run's figures
 
 The drops count from the feed points down, so the bumps, the package and any
 chip grid above M9 come on top of them. They are taken at the activity of the
 testbench's workload run, with each SRAM at the specification's 1.5 mW at one
 access per cycle, and are estimates (section Estimates). At the same activity
-a bank draws 30.29 mW and the whole top with its banks 254.98 mW (the two
-sign-off runs of the fifth pass).
+a bank draws 29.96 mW and the whole top with its banks 252.07 mW (the two
+sign-off runs of ``make signoff`` at a06280e).
 
 Clocks
 ------
@@ -271,17 +274,17 @@ Resets
      - 4 cycles, 5.0 ns
      - the stream source (ARESETn of ``s_axis_``) and the DRAM port
        (ARESETn of ``m_axi_``)
-     - 1.25 ns (+155.3 ps)
+     - 1.25 ns (+267.2 ps)
    * - ``rst_ctl_n``
      - ``clk_ctl``
      - 2 cycles, 5.0 ns
      - the AXI4-Lite master (ARESETn of ``s_axil_``)
-     - 2.5 ns (+1,894 ps)
+     - 2.5 ns (+1,932.9 ps)
    * - ``rst_pt_n``
      - ``clk_pt``
      - 2 cycles, 2.0 ns
      - both pass-through neighbours (their link reset)
-     - 1.0 ns (+747.8 ps)
+     - 1.0 ns (+632.7 ps)
 
 The minimum lengths are the interface specification's, and the specification
 derives them. Each reset may be asserted alone at any time. The chip must:
@@ -293,10 +296,14 @@ derives them. Each reset may be asserted alone at any time. The chip must:
 
 The sign-off takes each release as arriving at its port with the clock edge
 and bounds the path from the port to every flop by one period of its clock,
-with no hold check. The chip's own delay from its reset source to the port
-comes out of the slack in the table. After ``rst_core_n`` each bank clears its
-tag array, and firmware waits for STATUS.READY before it writes START. A
-control reset alone does not stop a running replay. In test mode the reset
+with no hold check. For ``rst_pt_n`` that bound also covers the
+pass-through's valid and credit stages, which clear on the port itself at
+``clk_pt`` edges (section Pass-through), and its slack in the table is the
+path to ``u_passthrough.valid_second``. The slacks are from the top's sign-off
+run of ``make signoff`` at a06280e. The chip's own delay from its reset source
+to the port comes out of the slack in the table. After ``rst_core_n`` each
+bank clears its tag array, and firmware waits for STATUS.READY before it
+writes START. A control reset alone does not stop a running replay. In test mode the reset
 synchronizers are bypassed, so each reset port reaches its flops directly, and
 its bound is one shift period.
 
@@ -387,8 +394,9 @@ Port budgets
 The external budgets are the specification's. Each counts from the arrival
 in the last column of the clock insertion table, and each minimum is 0 ps, so
 an input may change right after that edge and an output may change right at
-it. The slacks are the worst over each group in the top's sign-off run of the
-fifth pass, setup at the slow corner and hold at the fast corner.
+it. The slacks are the worst over each group in the top's sign-off run of
+``make signoff`` at a06280e, in the functional mode, setup at the slow corner
+and hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -402,43 +410,43 @@ fifth pass, setup at the slow corner and hold at the fast corner.
    * - ``s_axis_`` inputs
      - ``clk_core``
      - 500 ps
-     - +50.3 ps
-     - +24.5 ps
+     - +67.4 ps
+     - +4.4 ps
    * - ``s_axis_tready``
      - ``clk_core``
      - 500 ps
-     - +367.8 ps
-     - +145.2 ps
+     - +323.0 ps
+     - +136.6 ps
    * - ``m_axi_`` inputs
      - ``clk_core``
      - 550 ps
-     - +68.6 ps
-     - +31.2 ps
+     - +51.2 ps
+     - +14.8 ps
    * - ``m_axi_`` outputs
      - ``clk_core``
      - 625 ps
-     - +305.5 ps
-     - +18.7 ps
+     - +289.9 ps
+     - +39.5 ps
    * - ``s_axil_`` inputs
      - ``clk_ctl``
      - 1,125 ps
-     - +899.0 ps
-     - +13.5 ps
+     - +901.4 ps
+     - +10.0 ps
    * - ``s_axil_`` outputs and ``irq``
      - ``clk_ctl``
      - 1,125 ps
-     - +910.4 ps
-     - +65.1 ps
+     - +922.4 ps
+     - +61.3 ps
    * - ``ptn_`` inputs and ``pts_credit``
      - ``clk_pt``
      - 500 ps
-     - +233.6 ps
-     - +22.5 ps
+     - +252.6 ps
+     - +10.8 ps
    * - ``pts_`` outputs and ``ptn_credit``
      - ``clk_pt``
      - 500 ps
-     - +165.4 ps
-     - +62.9 ps
+     - +166.0 ps
+     - +69.4 ps
 
 The locked limits give no output budget for ``s_axis_tready`` and ``irq``.
 The sign-off gives them the budget of their interface, as the table shows.
@@ -516,10 +524,9 @@ corner. These figures rest on that model and are estimates:
 The SRAM power is the specification's 1.5 mW per SRAM at one access per
 cycle, so these rest on it and are estimates as well:
 
-- the bank's 30.29 mW and the top's 254.98 mW at the workload (fifth
-  pass),
-- every static drop in section Power: 0.72 % and 0.67 % in a bank, 0.81 % and
-  0.86 % in the top, 1.54 % and 1.53 % summed (fifth pass).
+- the bank's 29.96 mW and the top's 252.07 mW at the workload (``make
+  signoff`` at a06280e),
+- every static drop in section Power, at both levels and summed.
 
 With a characterized memory the bank's timing at every corner, its hold
 repair and views, the top's timing, flat timing and clock tree check, and the
