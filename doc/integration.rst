@@ -303,9 +303,9 @@ path to ``u_passthrough.valid_second``. The slacks are from the top's sign-off
 run of ``make signoff`` at a06280e. The chip's own delay from its reset source
 to the port comes out of the slack in the table. After ``rst_core_n`` each
 bank clears its tag array, and firmware waits for STATUS.READY before it
-writes START. A control reset alone does not stop a running replay. In test mode the reset
-synchronizers are bypassed, so each reset port reaches its flops directly, and
-its bound is one shift period.
+writes START. A control reset alone does not stop a running replay. In test
+mode the reset synchronizers are bypassed, so each reset port reaches its
+flops directly, and its bound is one shift period.
 
 Pass-through
 ------------
@@ -362,7 +362,7 @@ paths at 800 MHz with ``test_mode`` low, but not the open clock gates and the
 bypassed synchronizers of test mode, so capture should run at the shift
 frequency unless the chip's own analysis covers it.
 
-.. list-table:: Scan chains of the fifth pass (``scan-sim-bank`` and ``scan-sim-top`` in ``make signoff`` at a784731)
+.. list-table:: Scan chains (``scan-sim-bank`` and ``scan-sim-top`` in ``make signoff`` at a06280e)
    :header-rows: 1
    :widths: 14 22 30 34
 
