@@ -30,7 +30,7 @@ horizontal spine between the rows and plain channels between and beside the
 columns. North banks are placed R0 and south banks MX, so every bank's pin
 edge faces the spine.
 
-.. list-table:: Floorplan (``make signoff`` at c20e8d4)
+.. list-table:: Floorplan (``make signoff`` at a06280e)
    :header-rows: 1
    :widths: 30 70
 
@@ -148,9 +148,9 @@ levels, because their drops add: 1.0 % inside a bank and 1.5 % in the top.
      - top sign-off run, the same ``make signoff``
    * - bank and top summed
      - 2.5 %
-     - 1.54 %
-     - 1.53 %
-     - ``check-ir-sum`` in ``make signoff`` at a784731, on that run's figures
+     - 1.41 %
+     - 1.40 %
+     - ``check-ir-sum`` on those figures
 
 The drops count from the feed points down, so the bumps, the package and any
 chip grid above M9 come on top of them. They are taken at the activity of the
@@ -194,17 +194,14 @@ uncertainty (35 ps on ``clk_core``, 60 ps on ``clk_ctl``) and hold uncertainty
 three ports run at 100 MHz and are timed together as synchronous clocks, so
 the tester drives them from one source with their edges aligned at the ports.
 
-The clock insertion delays inside the block are kept in the one table below,
-which gives the figures of the release 1.0 views. The top's clock trunk was
-changed after that run to close the ``clk_core`` insertion miss of the
-project's clock tree check (522.8 ps against 500 ps at a bank's flop). On the
-routed top of ``make signoff`` at 358c3d0, before its ECO, the check passed
-at 495.0 ps (slow) with the banks' clock pins at 235.4 to 257.0 ps and the
-top's registers at 417.7 to 473.3 ps, and skew at 77.2 ps (slow) and
-54.2 ps (fast). The views of that run are not yet built, so the table keeps
-the release's figures.
+The clock insertion delays inside the block are kept in the one table below.
+In this run the project's clock tree check fails on ``clk_core``'s insertion
+at the slow corner, which is 520.9 ps against 500 ps at the top's register
+``u_evict_merge0.out_word[97]``. The skew of ``clk_core`` passes at 85.4 ps
+(slow) and 75.3 ps (fast) against 125 ps, and the other clocks and the fast
+corner pass.
 
-.. list-table:: Clock insertion (``check-clock-tree`` and the top's sign-off run in ``make signoff`` at c20e8d4)
+.. list-table:: Clock insertion (``check-clock-tree`` and the top's sign-off run in ``make signoff`` at a06280e)
    :header-rows: 1
    :widths: 11 9 24 16 18 22
 
@@ -216,46 +213,47 @@ the release's figures.
      - port budgets count from (ps)
    * - ``clk_core``
      - slow
-     - 432.3 / 472.8 / 501.8
-     - 263.6 to 284.8
-     - 522.8
-     - 438.0
+     - 435.5 / 458.1 / 520.9
+     - 244.2 to 265.8
+     - 503.8
+     - 425.0
    * - ``clk_core``
      - fast
-     - 301.3 / 332.9 / 366.3
-     - 199.8 to 220.6
-     - 359.3
-     - 309.0
+     - 292.9 / 317.6 / 368.2
+     - 181.0 to 203.3
+     - 342.0
+     - 295.1
    * - ``clk_ctl``
      - slow
-     - 439.9 / 454.2 / 466.1
+     - 451.2 / 466.5 / 480.9
      -
      -
-     - 424.5
+     - 436.0
    * - ``clk_ctl``
      - fast
-     - 251.3 / 266.4 / 278.9
+     - 257.7 / 274.0 / 289.0
      -
      -
-     - 249.5
+     - 256.6
    * - ``clk_pt``
      - slow
-     - 158.3 / 168.9 / 179.5
+     - 163.1 / 168.9 / 179.2
      -
      -
-     - 157.0
+     - 157.2
    * - ``clk_pt``
      - fast
-     - 98.1 / 109.2 / 119.7
+     - 102.3 / 108.2 / 118.8
      -
      -
-     - 101.5
+     - 100.7
 
 The last column is the arrival at the register that the sign-off takes as the
 clock's mean, from which every port budget of its clock counts. The chip
 balances its own flops at each interface against that arrival, not against
-the clock port. Inside the block the ``clk_ctl`` registers lie 18.6 ps (slow)
-and 66.6 ps (fast) earlier on average than the top's ``clk_core`` registers.
+the clock port. Inside the block the ``clk_ctl`` registers lie on average
+8.4 ps later (slow) and 43.6 ps earlier (fast) than the top's ``clk_core``
+registers.
 
 Resets
 ------
@@ -316,7 +314,7 @@ middle of the south edge exactly two ``clk_pt`` cycles later. The credit
 returns from ``pts_credit`` to ``ptn_credit`` through two stages of its own. No
 logic of the engine touches the bus, and nothing of it crosses to another
 clock. ``check-passthrough`` found exactly two ``clk_pt`` flops on every bit in
-both directions in the fifth pass.
+both directions in ``make signoff`` at a06280e (274 bits, 548 stage flops).
 
 Each bit runs straight down the middle channel on M3, M5 or M7, about 77 um
 from its north pin to the flops and 77 um on to its south pin. Both stages of
@@ -519,7 +517,7 @@ corner. These figures rest on that model and are estimates:
   slow corner and 34.1 to 59.1 ps at the fast corner, and no SRAM input is
   behind a hold buffer), and with it the bank's 730 hold buffers, its
   routed utilization of 51.8 % and its clock insertion of 238.0 ps (all in
-  make signoff at c20e8d4).
+  make signoff at a06280e).
 
 The SRAM power is the specification's 1.5 mW per SRAM at one access per
 cycle, so these rest on it and are estimates as well:
