@@ -14,13 +14,12 @@ Every figure below names the run that gave it. The views and figures below
 come from ``make signoff`` at commit a06280e (run record of make signoff on a
 clean checkout with the dispatch and pass-through mends), in which the RTL
 carries the dispatch window count and the pass-through reset mends. Both
-levels pass the signoff command in that run. The project's own checks of the
-run had not finished when these notes were written, so the floorplan, the
-clock insertion table, the scan chains and the summed drop still come from
-older runs, which they name: ``make signoff`` at c20e8d4 (run record of make
-signoff at 73d10a5 and c20e8d4) and the top's fifth layout pass, built and
-checked by one ``make signoff`` at commit a784731 (run record of the top's
-fifth pass).
+levels pass the signoff command in that run, but the project's clock tree
+check fails on ``clk_core``'s insertion at the slow corner (520.9 ps against
+500 ps, section Clocks), so the design is not signed off. The only figures
+from older runs are those of the hand-off views' extraction and SDC (section
+Hand-off views), which name the top's fifth layout pass, built and checked by
+one ``make signoff`` at commit a784731 (run record of the top's fifth pass).
 
 Outline and pins
 ----------------
@@ -448,10 +447,13 @@ and hold at the fast corner.
 
 The locked limits give no output budget for ``s_axis_tready`` and ``irq``.
 The sign-off gives them the budget of their interface, as the table shows.
-Timed flat over both levels' netlists and parasitics, the tightest port is
-``m_axi_wdata[56]`` with +3.6 ps of hold at the fast corner
-(``check-flat-timing`` in the same ``make signoff``), which the chip's hold
-margin on that bus should allow for.
+Timed flat over both levels' netlists and parasitics (``check-flat-timing``
+in the same ``make signoff``), the worst setup slack of the block is at a
+port, +34.5 ps from ``m_axi_awready`` to the write master's output clock gate
+at the slow corner, and no path has less than +4.0 ps of hold at the fast
+corner. The chip's timing of ``m_axi_awready`` should allow for the flat
+figure, and its hold margin on the ``s_axis_`` bus for the +4.4 ps in the
+table.
 
 AXI4 write master
 -----------------
@@ -499,8 +501,8 @@ the views fails on an abstract that leaves any strip of M1 to M6 open.
 An earlier abstract blocked only the bank's core area and left a ring of
 1.08 um open on M1 to M6 inside the outline, where the top's router of the
 fifth layout pass shorted a net to a bank's VDD. The tops of make signoff at
-83b6ef8 and c20e8d4 are built on the present abstract, and each ended its
-ECO with no router violation.
+83b6ef8, c20e8d4 and a06280e are built on the present abstract, and each
+ended its ECO with no router violation.
 
 Estimates
 ---------
