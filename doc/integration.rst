@@ -320,8 +320,8 @@ from its north pin to the flops and 77 um on to its south pin. Both stages of
 each direction sit in a fenced region of the spine where the middle channel
 crosses it. With the 500 ps budget outside and 30 ps of setup uncertainty, a
 port has 470 ps inside the block, and the two stages have a full cycle
-between them inside the fence. The signed-off port slacks are in section Port
-budgets.
+between them inside the fence. The port slacks of the sign-off run are in
+section Port budgets.
 
 The neighbours see a pipeline of two cycles each way, so their credit loop
 grows by four ``clk_pt`` cycles, and the sender in the LDPC cluster needs
