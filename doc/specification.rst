@@ -419,7 +419,11 @@ top of c20e8d4 with this trunk gave 239.0 to 245.1 ps (293.1 to 306.0 ps
 with two centre buffers and the trunk on M4), and the top's registers 424.6
 to 486.8 ps. Routed, the pins came at 235.4 to 257.0 ps and the latest
 bank flop at 495.0 ps, because the trunk's west half still changes between
-M5 and M6 (make signoff at 358c3d0, before the top's ECO).
+M5 and M6 (make signoff at 358c3d0, before the top's ECO). On the RTL with
+the dispatch and pass-through mends the placement moved, and the final top
+of make signoff at a06280e has the pins at 244.2 to 265.8 ps, the latest
+bank flop at 503.8 ps and the top's registers up to 520.9 ps, over the
+limit.
 
 Below a register tap the tree builder hangs a small group of registers that
 stands apart on the nearest branch of its tree, however far. The tree stage

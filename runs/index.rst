@@ -72,4 +72,13 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-27  jre_bank (358c3d0)     sign-off run     +129.6      0         +7.2      0         0      14,522 cells, PASS          make signoff at 4d0b276 to 358c3d0
 2026-12-27  jre_bank (358c3d0)     release run      +129.6      0         +7.2      0         0      PASS, 29 passed             make signoff at 4d0b276 to 358c3d0
 2026-12-27  jre_top (358c3d0)      ECO hold round                         -9.6                       41 hold buf., not ended     make signoff at 4d0b276 to 358c3d0
+2026-12-27  jre_top (b25774f)      detailed place   +29.2       0                                    old RTL, stopped            make signoff, RTL mends
+2026-12-27  jre_top (ca96c26)      detailed place   -78.3       -223                                 20,210 cells synthesized    make signoff, RTL mends
+2026-12-27  jre_top (ca96c26)      clock tree       -0.2 cts              +9.9                       2,809 hold buffers          make signoff, RTL mends
+2026-12-27  jre_top (ca96c26)      global route     +0.3 grt              +10.0     0                454 hold buffers            make signoff, RTL mends
+2026-12-27  jre_top (ca96c26)      detailed route                                   0         0      53 min, 20.0 GB             make signoff, RTL mends
+2026-12-27  jre_top (ca96c26)      sign-off run                           -0.1      0         0      FAIL, 2 opens, 1 slew       make signoff, RTL mends
+2026-12-27  jre_bank (a06280e)     sign-off run     +129.6      0         +7.2      0         0      14,522 cells, PASS          make signoff, RTL mends
+2026-12-27  jre_bank (98ca6c1)     release run      +129.6      0         +7.2      0         0      PASS, 29 passed             make signoff, RTL mends
+2026-12-27  jre_top (a06280e)      sign-off run     +43.5       0         +4.4      0         0      26,858 cells, PASS          make signoff, RTL mends
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================
