@@ -846,9 +846,11 @@ cycles in every cycle outside that reset.
      - ``random_records_per_kcycle``, CNT_BUFFER_FULL above zero (DR-2,
        DR-4, DR-10)
    * - ``latency``
-     - the measured pages of its figure, some followed at once by records of
-       the next page for the same bank
-     - ``commit_latency_cycles`` from LAT_MAX (DR-5)
+     - the measured pages of its figure in pairs, each pair starting in the
+       next bank. The first page of a pair is followed at once by records of
+       the second for the same bank.
+     - ``commit_latency_cycles`` from LAT_MAX (DR-5), LAT_LAST of 7 after
+       every page whose commit meets no collision
    * - ``torn``
      - torn pages (CRC, early and missing ``tlast``, magic, type, count) and
        stale pages (epoch, sequence), each followed by beats of another page

@@ -1197,7 +1197,8 @@ module jre_tb;
   // COMMIT LATENCY
   // Each trailer waits until the banks are idle. Odd pages follow their
   // predecessor's trailer at once with records for its first bank, which
-  // collide with that bank's commit.
+  // collide with that bank's commit. Each pair of pages starts in the next
+  // bank, so that every bank's mark ends a measurement without a collision.
   task automatic run_latency();
     jre_page page;
     int first_bank;
@@ -1205,7 +1206,7 @@ module jre_tb;
     counters_t counters;
     int pages;
     watchdog_ns = 200000.0;
-    pages = 16;
+    pages = 18;
     new_context(1);
     send_snapshot();
     first_bank = 0;
@@ -1215,7 +1216,10 @@ module jre_tb;
       count = int'(random_range(24, 96));
       for (int slot = 0; slot < count; slot++) begin
         logic [31:0] lpn;
-        if (number % 2 == 1 && slot < 6) begin
+        if (number % 2 == 0 && slot == 0) begin
+          lpn = random_lpn_in_bank((number / 2) % 8, 20);
+        end
+        else if (number % 2 == 1 && slot < 6) begin
           lpn = random_lpn_in_bank(first_bank, 20);
         end
         else begin
@@ -1236,7 +1240,17 @@ module jre_tb;
       wait_accepted(trailer_beat[number + 1]);
       wait_core(400);
       read_counters(counters);
-      if (counters.latency_last < 7 || counters.latency_last > 9) begin
+
+      // Odd pages but the last are followed by a page that waits 30 cycles.
+      // Nothing collides with their commit, and the first record is written
+      // at edge 7.
+      if (number % 2 == 1 && number < pages - 1) begin
+        if (counters.latency_last != 7) begin
+          fail($sformatf("LAT_LAST %0d after page %0d, whose first record went to an idle bank, expected 7",
+                         counters.latency_last, number));
+        end
+      end
+      else if (counters.latency_last < 7 || counters.latency_last > 9) begin
         fail($sformatf("LAT_LAST %0d after page %0d, expected 7 to 9", counters.latency_last, number));
       end
     end
