@@ -12,42 +12,56 @@ checks, the dispatcher, the write master, the AXI4-Lite registers on the
 The core runs at 800 MHz on ASAP7, on the memory release that withdraws the
 256x128 SRAM.
 
-![jre_top routed at c20e8d4](doc/images/top_routed.png)
+![jre_top routed at a06280e](doc/images/top_routed.png)
 
-*jre_top as routed by make signoff at c20e8d4 (`make picture-top`): the
+*jre_top as routed by make signoff at a06280e (`make picture-top`): the
 eight bank outlines with their seven SRAMs each along the edge away from the
 spine, the spine across the middle, and the pass-through fence where the
 middle channel crosses it.*
 
 ## Status
 
-**Release 1.0 is made from the routed databases of make signoff at
-c20e8d4, and the design is not signed off.** Both levels pass the signoff
-command there, its release bars included, but the project's clock tree check
-fails: clk_core's insertion at the slow corner is 522.8 ps against 500 ps, at
-the latest flop of `u_bank4` (runs/2026-12-26_top_clock_insertion.rst).
+The RTL carries two mends of faults found after the freeze (dbc4a6d):
 
-The clock trunk has since been changed at that cause (137215e): one centre
-buffer again, now inside the pass-through fence at its centre, and the clock
-nets above the leaves on M5 to M7, so that the trunk runs on M6. A clean
-`make signoff`, started at 4d0b276 and moved to 137215e and 358c3d0 before
-any stage that reads a changed file, gave (runs/2026-12-27_top_clock_trunk.rst):
+- The dispatcher's credit window counts what the beats in flight can carry,
+  two slots for a beat at a payload position and none for a header or a
+  trailer, so a page with all of its 507 or 508 records in one bank now
+  verifies however the source pauses before its trailer. Before, such a
+  page hung the replay (testbench run `hot_page`).
+- The pass-through's valid and credit stages clear on `rst_pt_n` at
+  `clk_pt` edges, so a beat or a credit that a neighbour sends at the first
+  or second edge after the release passes two cycles later. Before, both
+  were lost (the pass-through checker and its unit bench).
+
+Both levels were built again for them by one `make signoff` on a clean
+checkout, restarted twice with its finished stages kept by content
+(the runs record of make signoff with the dispatch and pass-through mends). Its figures are those of a06280e:
 
 - `SIGNOFF PASS jre_bank: 27 passed` (setup +129.6 ps, hold +7.2 ps,
   29.96 mW, IR 0.69 %, 14,522 cells), and `signoff run --release` on the
   same bank: `SIGNOFF PASS jre_bank: 29 passed`.
-- The top routed with the trial's figures exactly: the tree stage took
-  2,796 hold buffers and global routing's repair 1 (1,217 at c20e8d4), no
-  overflow, and the detailed router left one violation after 1 h 44 min at a
-  41.5 GB peak on twelve threads.
-- The clock tree check's script, run by hand on that routed top before its
-  ECO, passes at both corners: insertion 495.0 ps at `u_bank5`'s latest flop
-  (the banks' clock pins at 235.4 to 257.0 ps, the top's registers at 417.7
-  to 473.3 ps), skew 77.2 ps (slow) and 54.2 ps (fast).
-- The top's ECO was still routing when these figures were recorded (its
-  router's second run, after one violation), so the top's sign-off run, the
-  own checks and the top's release steps have not run on this run.
+- `SIGNOFF PASS jre_top: 28 passed` (setup +43.5 ps, hold +4.4 ps, IR
+  0.91 %, 26,858 cells of which 3,276 hold buffers). The detailed router
+  took 53 min on twelve threads at a 20.0 GB peak and left no violation.
+- The own checks pass but one: scan shift through all 68 chains,
+  four-state at both levels, the gate-level bench on the final netlists
+  (commit latency 7 cycles, 1980 sequential and 793 random records per
+  kcycle), the top's floorplan check on its final database (55 of 55), the
+  SLVT share, the pass-through stages, the bank's utilization (51.8 %), the
+  summed drop (1.41 % VDD, 1.40 % VSS), flat timing (+34.5 ps setup, +4.0 ps
+  hold) and the withdrawn shape, and each spoiled case fails as it should.
+  The clock tree check fails at the top's slow corner, 520.9 ps against
+  500 ps (section Open), so make signoff ended failed on `check-clock-tree`
+  alone and **the design is not signed off**.
+- Release steps from a clone beside the lock: `signoff run --release` on
+  the bank passed (29 passed), and on the top `SIGNOFF PASS jre_top: 30
+  passed`, after the run's sign-off record (runs/signoff.csv) was committed
+  (0963ffe). `make handoff` on the same databases wrote and read back every
+  view, the top's LEF abstract and its Liberty at three corners included
+  (integration notes, section Hand-off views).
 
+Commits after a06280e change the `latency` run of the testbench, the
+sign-off record and documents only, none of them an input of a layout stage.
 The pending list is signoff/pending; the runs are in runs/index.rst.
 
 ## Targets
@@ -55,22 +69,23 @@ The pending list is signoff/pending; the runs are in runs/index.rst.
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | clk_core, clk_ctl, clk_pt | 800, 400, 1000 MHz; setup uncertainty 35, 60, 30 ps; hold 10 ps | as constrained | both SDCs, every sign-off run |
-| port budgets | the specification's table (s_axis_ 500 ps, m_axi_ 625/550 ps, s_axil_ 1125 ps, pass-through 500 ps) | met at both levels | both sign-off runs of make signoff at c20e8d4 |
-| modes | func and shift, each timed at SS and FF (TT for power) | setup +129.6 ps, hold +7.2 ps (bank); setup +71.7 ps, hold +5.2 ps (top) | the same runs |
-| scan chains | 8 per bank, 4 at the top, every flop but synchronizers | 8 x 443 to 444 (bank), 4 x 1,528 to 1,529 (top); shift simulation through all 68 chains | `make check-floorplan-bank`; `scan-sim-bank`, `scan-sim-top` in make signoff at c20e8d4 |
-| SLVT share | at most 28 % | bank 5.1 % (739 of 14,522), top 2.5 % (702 of 27,788) | `check-slvt` in make signoff at c20e8d4 |
-| bank utilization, aspect | near 52 %, 2.5:1 | 51.8 % (check 47 to 52 %), 189.05 x 76.68 um | `check-bank-utilization` in make signoff at c20e8d4 |
-| outline goals | bank 14,500 um2, top 149,000 um2 | 14,497 um2; 148,787 um2 (815.2 x 182.52 um) | both sign-off runs at c20e8d4 (goals) |
-| channels, spine | 12 um, 28 um | as placed | `make check-floorplan-top` (CI) |
-| pin edges, layers | bank pins on the spine edge, M1 to M6 in a bank, M7 at the top, M8 and M9 power | as placed | `make check-floorplan-bank`, `check-floorplan-top` (CI) |
-| bank abstract | every bank layer blocked over the outline | M1 to M6 blocked over 189.054 x 76.68 um | `scripts/check_abstract.py` in the views rule |
-| clock tree, bank | insertion 250 ps, skew 125 ps, SRAM lead 0 to 125 ps, no SRAM input behind a hold buffer | 238.0 / 138.7 ps, 35.7 / 20.3 ps, 82.6 to 110.4 / 34.1 to 59.1 ps, none (slow / fast) | `check-clock-tree` in make signoff at c20e8d4 |
-| clock tree, top | insertion 500 ps, skew 125 ps | 522.8 / 366.3 ps (miss at slow, at a bank's flop); 90.5 / 65.0 ps. With the new trunk, 495.0 / 337.2 ps and 77.2 / 54.2 ps on the routed top before its ECO | `check-clock-tree` in make signoff at c20e8d4; the check's script by hand on the routed top of make signoff at 358c3d0 |
-| IR drop | 1.0 % bank, 1.5 % top, 2.5 % summed per rail | bank 0.69 % / 0.49 % (VDD / VSS); top 0.73 % / 0.74 %; summed 1.41 % / 1.23 % (estimates) | both sign-off runs and `check-ir-sum` in make signoff at c20e8d4 |
-| placed cells, SRAMs | about 177,000 cells, 56 SRAMs | 14,522 per bank (730 hold buffers) and 27,788 at the top (4,129 hold buffers): 143,964 in all without taps, fill and decap, 161,812 with taps (1,285 a bank, 7,568 at the top); 56 SRAMs | sign-off's count in both runs at c20e8d4 |
-| commit latency | at most 9 cycles | 7 | `gate-bench` on both routed netlists (the top's with eight of the bank's) in make signoff at c20e8d4 |
+| port budgets | the specification's table (s_axis_ 500 ps, m_axi_ 625/550 ps, s_axil_ 1125 ps, pass-through 500 ps) | met at both levels | both sign-off runs of make signoff at a06280e |
+| modes | func and shift, each timed at SS and FF (TT for power) | setup +129.6 ps, hold +7.2 ps (bank); setup +43.5 ps, hold +4.4 ps (top) | the same runs |
+| scan chains | 8 per bank, 4 at the top, every flop but synchronizers | 8 x 443 to 444 (bank), 4 x 1,528 to 1,529 (top); shift simulation through all 68 chains | `make check-floorplan-bank`; `scan-sim-bank`, `scan-sim-top` in make signoff at a06280e |
+| SLVT share | at most 28 % | bank 5.1 % (739 of 14,522), top 3.0 % (807 of 26,858) | `check-slvt` in make signoff at a06280e |
+| bank utilization, aspect | near 52 %, 2.5:1 | 51.8 % (check 47 to 52 %), 189.05 x 76.68 um | `check-bank-utilization` in make signoff at a06280e |
+| outline goals | bank 14,500 um2, top 149,000 um2 | 14,497 um2; 148,787 um2 (815.2 x 182.52 um) | both sign-off runs at a06280e (goals) |
+| channels, spine | 12 um, 28 um | channels 11.664 um (west) and 11.826 um (between the columns and east); spine 28.080 um | `check-floorplan-top-final` in make signoff at a06280e |
+| pin edges, layers | bank pins on the spine edge, M1 to M6 in a bank, M7 at the top, M8 and M9 power | 1,123 top pins on their edges and layers, bank scan pins on M7 over their banks, none of the top's 28,391 routed signal nets on M8 or M9 | `make check-floorplan-bank` (CI); `check-floorplan-top-final` in make signoff at a06280e |
+| bank abstract | every bank layer blocked over the outline | M1 to M6 blocked over 189.054 x 76.68 um | `scripts/check_abstract.py` on the views of make signoff at a06280e, run by hand (the views rule then checked M1 only; it checks M1 to M6 since 5ffcb49) |
+| top abstract | every top layer blocked over the outline, every port a pin | M1 to M9 blocked over 815.184 x 182.52 um, 1,123 signal pins against 1,123 ports, VDD and VSS; Liberty at slow, typical and fast with 1,125 pins each | `make handoff` on the databases of make signoff at a06280e (every view read back; `make handoff-bad` fails as it should) |
+| clock tree, bank | insertion 250 ps, skew 125 ps, SRAM lead 0 to 125 ps, no SRAM input behind a hold buffer | 238.0 / 138.7 ps, 35.7 / 20.3 ps, 82.6 to 110.4 / 34.1 to 59.1 ps, none (slow / fast) | `check-clock-tree` in make signoff at a06280e |
+| clock tree, top | insertion 500 ps, skew 125 ps | 520.9 / 368.2 ps (miss at slow, at the top register `u_evict_merge0.out_word[97]`; the banks' latest flops 503.8 ps); 85.4 / 75.3 ps | `check-clock-tree` in make signoff at a06280e |
+| IR drop | 1.0 % bank, 1.5 % top, 2.5 % summed per rail | bank 0.69 % / 0.49 % (VDD / VSS); top 0.72 % / 0.91 %; summed 1.41 % / 1.40 % (estimates) | both sign-off runs and `check-ir-sum` in make signoff at a06280e |
+| placed cells, SRAMs | about 177,000 cells, 56 SRAMs | 14,522 per bank (730 hold buffers) and 26,858 at the top (3,276 hold buffers): 143,034 in all without taps, fill and decap, 160,882 with taps (1,285 a bank, 7,568 at the top); 56 SRAMs | sign-off's count in both runs at a06280e, hold buffers counted on the final databases |
+| commit latency | at most 9 cycles | 7 | `gate-bench` on both routed netlists (the top's with eight of the bank's) in make signoff at a06280e |
 | sequential throughput | at least 1975 records per kcycle | 1980 | the same run |
-| uniform-random throughput | at least 500 records per kcycle | 794 | the same run |
+| uniform-random throughput | at least 500 records per kcycle | 793 (794 on the RTL) | the same run |
 | withdrawn fakeram_256x128 | none in any netlist, DEF, GDS or view | none | `make check-withdrawn` (CI, make signoff, hand-off views) |
 
 Timing through an SRAM, the SRAMs' power and the drop rest on the
@@ -91,22 +106,25 @@ fakeram_256x128 view (`make platform`).
 
 ## Open
 
-- Sign-off of the new trunk: make signoff at 358c3d0 had not finished (top
-  ECO, top sign-off run, own checks, top release steps), so
-  `top_clock_tree` stays in signoff/pending. On the routed top before its ECO
-  the latest bank flop keeps 5.0 ps of the 500 ps limit: the trunk's west
-  half still changes between M5 and M6 (87 vias against 24 on the east), and
-  the west banks' pins come 2 to 20 ps after the east ones.
-- Release 1.0 is made but not signed off, because of the clock insertion
-  of c20e8d4 above.
-- The top's detailed router peaked at 41.5 GB on twelve threads (29.3 GB
-  at c20e8d4), which leaves less than the 8 GB that its thread count is
-  meant to leave on this 47 GB machine.
-- Top hold buffers: 4,129 at c20e8d4, 15 % of the top's cells, not a few
-  percent. With the new trunk the tree stage takes 2,796 and global route 1;
-  by class on that global-route database, scan links within a tap 1,091,
-  clk_ctl to clk_core 348, scan links between taps 71, bank inputs 19,
-  other 1,576 (642 chains after input ports).
+- Top clock insertion: the own clock tree check fails at the slow corner,
+  520.9 ps at the top register `u_evict_merge0.out_word[97]` against the
+  specification's 500 ps, with the banks' latest flops at 503.8 ps
+  (`top_clock_tree` in signoff/pending). The banks' clock pins come at
+  244.2 to 265.8 ps, 9 ps later than on the routed top of 358c3d0, whose
+  placement differed. The design is therefore not signed off.
+- Release: Release 1.0 was made at c20e8d4, on the RTL before the two
+  mends, and is not signed off. The databases of a06280e pass both levels'
+  release bars and hand off every view, but no release is made from them
+  while the top's clock insertion misses.
+- Mutant survivors 18, 20 and 95 stay out of reach with the stimulus that
+  the specification allows (runs record of the test-mode windows over the
+  coalescing buffers). Survivor 16 (`u_bank5.dsp_mark_q` inverted) appeared in this run's mutant check,
+  because the mended pass-through checker draws from the runs' random
+  generator and so changed their stimulus. The `latency` run now starts a
+  measured page in every bank and requires 7 cycles where the commit meets
+  no collision (23629ab, after the run), which catches it.
+- Top hold buffers: 3,276, 12 % of the top's cells (tree stage 2,809,
+  global route 454, ECO 13), not a few percent.
 - From the readings of the clocking plan (design review rows C-8 to C-22):
   a far-sink buffer behind a clock gate would stay on the gate's tree; the
   balancing rounds never pull a late group back; the tree stage does not
@@ -114,8 +132,9 @@ fakeram_256x128 view (`make platform`).
   corner only; the tree stage balances on placement's estimate while the
   inner clock nets now route on M6; the centre buffer's spot in the fence
   is not reserved.
-- Mutant survivors 18, 20 and 95 are out of reach with the stimulus that the
-  specification allows (runs/2026-12-25_mutant_tests.rst).
+- The detailed router's peak was 20.0 GB on twelve threads in this run and
+  41.5 GB in make signoff at 358c3d0, which left less than the 8 GB that its
+  thread count is meant to leave on this 47 GB machine.
 
 ## Tools
 
