@@ -527,8 +527,11 @@ Clocks and resets.
    * - a write of 1 to IRQ.DONE that takes effect at the ``clk_ctl`` edge at
        which a replay's DONE sets it
      - IRQ.DONE stays set
-   * - a read of CNT_RECORDS issued after a START's BVALID
-     - takes a snapshot of the new replay's counters
+   * - a read of LAST_SEQ, WRITE_ERRORS or CNT_RECORDS issued after the
+       BVALID of a START that is taken
+     - returns the new replay's value (CNT_RECORDS takes a snapshot of the
+       new replay's counters). Issued before that BVALID, it may return the
+       previous replay's.
    * - a write response against a core reset
      - never seen, because the DRAM controller resets with the core
 
