@@ -2,11 +2,12 @@
 # The tree builder's H-tree for clk_core lands its buffers over the banks,
 # which cover most of the die, and legalization pulls them into the spine
 # and channels at uneven distances: the top's flops were clocked from 249 to
-# 722 ps. The trunk runs instead from the spine centre east and west along
-# the spine to each bank column: a repeater 100 um out on each side, a driver
-# per column 200 um out, and at each column a tap for the registers, a tap
-# for the clock gates and the banks' clock buffers (cts_post_top.tcl), all
-# on the column driver's net. The tree builder then builds only below the
+# 722 ps. The trunk runs instead from a buffer at the clock port to the
+# spine centre, and from there east and west along the spine to each bank
+# column: a repeater 100 um out on each side, a driver per column 200 um
+# out, and at each column a tap for the registers, a tap for the clock gates
+# and the banks' clock buffers (cts_post_top.tcl), all on the column
+# driver's net. The tree builder then builds only below the
 # taps and the clock gates.
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join $::env(JRE_HOOKS) cts_pre.tcl]
@@ -97,7 +98,29 @@ set fence_box [lindex [$fence getBoundaries] 0]
 set centre_x [expr { ([$fence_box xMin] + [$fence_box xMax] - [$master getWidth]) / 2 }]
 set west_x [expr { ([lindex $taps_x 0] + [lindex $taps_x 1]) / 2 }]
 set east_x [expr { ([lindex $taps_x 2] + [lindex $taps_x 3]) / 2 }]
-set centre [jre_trunk_buffer $block $master clk_core_trunk_centre $centre_x $spine_y $root]
+
+# PORT BUFFER
+# The port's driving cell in the constraints (a BUFx4 at RVT) drove the 90 um
+# of wire from the south edge to the centre buffer itself: in make signoff
+# at a06280e the clock reached the centre buffer's input 44.9 ps after its
+# edge at the slow corner, with 106.3 ps of slew. A buffer of the trunk's
+# master at the port takes that wire over. On that run's routed top, with
+# the placement estimate of parasitics, it brought every bank's clock pin
+# and every tap 8.2 ps earlier.
+set port [$block findBTerm clk_core]
+if { $port eq "NULL" } {
+  jre_fail trunk "no port clk_core"
+}
+set port_box [$port getBBox]
+set core [$block getCoreArea]
+set port_x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], \
+  ([$port_box xMin] + [$port_box xMax] - [$master getWidth]) / 2)) }]
+set port_y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], \
+  ([$port_box yMin] + [$port_box yMax] - [$master getHeight]) / 2)) }]
+set port_net [jre_trunk_buffer $block $master clk_core_port_buffer $port_x $port_y $root]
+puts [format "jre trunk: port buffer at x %.3f um, y %.3f um" [expr { $port_x / double($dbu) }] \
+  [expr { $port_y / double($dbu) }]]
+set centre [jre_trunk_buffer $block $master clk_core_trunk_centre $centre_x $spine_y $port_net]
 $fence_group addInst [$block findInst clk_core_trunk_centre]
 set west [jre_trunk_buffer $block $master clk_core_trunk_west [expr { ($centre_x + $west_x) / 2 }] $spine_y $centre]
 set east [jre_trunk_buffer $block $master clk_core_trunk_east [expr { ($centre_x + $east_x) / 2 }] $spine_y $centre]

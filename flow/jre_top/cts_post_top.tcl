@@ -492,6 +492,87 @@ foreach inst [$block getInsts] {
   puts [format "jre cts: %s taken off %s and fed from %s, %.1f um away" [$inst getName] $from $best $best_distance]
 }
 
+# FAR SINKS BEHIND A CLOCK GATE
+# A far-sink buffer behind a clock gate stays on the gate's tree, but the
+# leaf net that the tree builder gave its sinks already ran far, and the
+# buffer adds a level: in make signoff at a06280e clk_split_1 took one
+# register of u_evict_merge0.u_out_gate 78.0 um from its leaf driver, and
+# that register was the top's latest sink at the slow corner (520.9 ps
+# against the 500 ps limit, 59.8 ps after the mean of its gate's other
+# registers and 40.1 ps after the next latest register of the top). The
+# tree stage's estimate had it 51.5 ps after the rest of its gate. So each
+# such buffer is hung in turn on each net of the gate's tree from its leaf
+# net up to the gate's output, and is left on the one where the mean of its
+# registers comes nearest the mean of the gate's other registers. On that
+# run's tree database this moved clk_split_1 one level up, to -6.0 ps, with
+# 77.7 ps of estimated slew at the buffer's input (a buffer's input, not a
+# register's clock pin, so the Liberty limit holds there).
+proc jre_far_gap { block split group } {
+  estimate_parasitics -placement
+  set out [[$split findITerm Y] getNet]
+  set sums {0.0 0.0}
+  set counts {0 0}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if { $clock ne "clk_core" } continue
+    dict for {pin corners} $pins {
+      if { ![dict exists $corners slow] } continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if { [$iterm getNet] eq $out } {
+        set k 0
+      } elseif { [jre_group_of $iterm] eq $group } {
+        set k 1
+      } else {
+        continue
+      }
+      lset sums $k [expr { [lindex $sums $k] + [dict get $corners slow] * 1e12 }]
+      lset counts $k [expr { [lindex $counts $k] + 1 }]
+    }
+  }
+  if { [lindex $counts 0] == 0 || [lindex $counts 1] == 0 } {
+    jre_fail cts "no registers measured behind [$split getName], or none else behind $group"
+  }
+  return [expr { [lindex $sums 0] / [lindex $counts 0] - [lindex $sums 1] / [lindex $counts 1] }]
+}
+proc jre_hang { input net } {
+  set keep [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $input disconnect
+  $input connect $net
+  $net setDoNotTouch $keep
+}
+foreach split [$block getInsts] {
+  if { ![string match clk_split_* [$split getName]] || [dict exists $::jre_far_groups [$split getName]] } continue
+  set input [$split findITerm A]
+  set group [jre_group_of $input]
+  if { $group eq "" } {
+    jre_fail cts "[$split getName] hangs under no group"
+  }
+  # The nets from the leaf up to the gate's output
+  set candidates {}
+  set net [$input getNet]
+  for { set level 0 } { $level < 20 && $net ne "NULL" } { incr level } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } break
+    lappend candidates $net
+    set master [[[$driver getInst] getMaster] getName]
+    if { ![regexp {^BUF} $master] } break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set best ""
+  foreach net $candidates {
+    jre_hang $input $net
+    set gap [jre_far_gap $block $split $group]
+    puts [format "jre cts: %s on %s: its registers %+.1f ps from the rest of %s, %.1f ps of slew at its input" \
+      [$split getName] [$net getName] $gap $group [get_property [get_pins [$split getName]/A] slew_max]]
+    if { $best eq "" || abs($gap) < abs($best_gap) } {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  jre_hang $input $best
+  puts [format "jre cts: %s stays on %s, %+.1f ps from the rest of %s" [$split getName] [$best getName] $best_gap $group]
+}
+
 # The mean arrival, after the bank's clock pin at the slow corner, of the
 # bank's flops that launch its outputs, from the line
 # 'outputs clk_core EARLY MEAN LATE COUNT' that the views wrote (the mean of
