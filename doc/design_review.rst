@@ -382,11 +382,17 @@ testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
        end of the long wire, and only the gate's mean is balanced. With the
        figures of ``clk_split_5`` (96.5 ps after its leaf) its registers
        would come at about 540 to 560 ps at the slow corner.
-     - None in the stage. In the tree stage of the top at f99a64d all nine
-       far-sink buffers hang on register taps, and the stage prints any that
-       stays behind a gate. Such a register fails the insertion and skew of
-       the clock tree check.
-     - ``check-clock-tree``
+     - Found on the routed top of a06280e: ``clk_split_1`` stayed on the
+       leaf net of ``u_evict_merge0.u_out_gate`` 78.0 um from its driver,
+       and its register came at 520.9 ps, 59.8 ps after the gate's other
+       registers, and failed the insertion. Since 8488140 the tree stage
+       hangs each far-sink buffer behind a gate on the net of the gate's
+       tree, from the leaf net to the gate's output, where its registers'
+       mean comes nearest the gate's other registers (one level up for
+       ``clk_split_1``, -6.0 ps in the stage's estimate), and prints each
+       try. On the routed top of 8488140 the top's latest register is at
+       476.7 ps.
+     - ``check-clock-tree``, the tree stage's log
    * - C-9
      - serious
      - The top's insertion is the latest bank pin plus the bank's latest flop
@@ -400,9 +406,13 @@ testbench runs, the gate-level runs, the Murphi models ``jre_messages`` and
      - None that holds. The two centre buffers of c20e8d4 were to take the
        trunk's east-west offset away, but the trunk came about 20 ps later
        and the check failed at 522.8 ps at a bank's flop (runs record of
-       make signoff at 73d10a5 and c20e8d4). No pin budget is set, and the
-       bank's 238 ps stays as built. The clock tree check reads every bank
-       pin and the bank's own figures.
+       make signoff at 73d10a5 and c20e8d4). At a06280e the latest bank flop
+       came at 503.8 ps. Since 8488140 a trunk buffer at the port takes the
+       90 um to the centre buffer off the port's driving cell, and the
+       routed top of 8488140 has the banks' pins at 240.8 to 261.0 ps and
+       the latest bank flop at 499.0 ps, 1.0 ps inside the limit. No pin
+       budget is set, and the bank's 238 ps stays as built. The clock tree
+       check reads every bank pin and the bank's own figures.
      - ``check-clock-tree``
    * - C-10
      - moderate

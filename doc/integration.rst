@@ -11,12 +11,12 @@ around the block. The ports, the page format and the registers are given in
 the interface specification.
 
 Every figure below names the run that gave it. The views and figures below
-come from ``make signoff`` at commit a06280e (run record of make signoff on a
-clean checkout with the dispatch and pass-through mends), in which the RTL
-carries the dispatch window count and the pass-through reset mends. Both
-levels pass the signoff command in that run, but the project's clock tree
-check fails on ``clk_core``'s insertion at the slow corner (520.9 ps against
-500 ps, section Clocks), so the design is not signed off. The only figures
+come from ``make signoff`` at commit 8488140 (run record of make signoff at
+8488140, the top's clock port buffer), in which the RTL carries the
+dispatch window count and the pass-through reset mends and the top's clock
+trunk starts with a buffer at the ``clk_core`` port. Both levels pass the
+signoff command in that run and every own check passes, the clock tree
+check included (section Clocks). The only figures
 from older runs are those of the hand-off views' extraction and SDC (section
 Hand-off views), which name the top's fifth layout pass, built and checked by
 one ``make signoff`` at commit a784731 (run record of the top's fifth pass).
@@ -29,7 +29,7 @@ horizontal spine between the rows and plain channels between and beside the
 columns. North banks are placed R0 and south banks MX, so every bank's pin
 edge faces the spine.
 
-.. list-table:: Floorplan (``make signoff`` at a06280e)
+.. list-table:: Floorplan (``make signoff`` at 8488140)
    :header-rows: 1
    :widths: 30 70
 
@@ -139,24 +139,24 @@ levels, because their drops add: 1.0 % inside a bank and 1.5 % in the top.
      - 1.0 %
      - 0.69 % (4.82 mV)
      - 0.49 % (3.42 mV)
-     - bank sign-off run, ``make signoff`` at a06280e
+     - bank sign-off run, ``make signoff`` at 8488140
    * - ``jre_top``
      - 1.5 %
-     - 0.72 % (5.05 mV)
-     - 0.91 % (6.39 mV)
+     - 0.72 % (5.07 mV)
+     - 0.92 % (6.46 mV)
      - top sign-off run, the same ``make signoff``
    * - bank and top summed
      - 2.5 %
      - 1.41 %
-     - 1.40 %
+     - 1.41 %
      - ``check-ir-sum`` on those figures
 
 The drops count from the feed points down, so the bumps, the package and any
 chip grid above M9 come on top of them. They are taken at the activity of the
 testbench's workload run, with each SRAM at the specification's 1.5 mW at one
 access per cycle, and are estimates (section Estimates). At the same activity
-a bank draws 29.96 mW and the whole top with its banks 252.07 mW (the two
-sign-off runs of ``make signoff`` at a06280e).
+a bank draws 29.96 mW and the whole top with its banks 252.10 mW (the two
+sign-off runs of ``make signoff`` at 8488140).
 
 Clocks
 ------
@@ -194,13 +194,12 @@ three ports run at 100 MHz and are timed together as synchronous clocks, so
 the tester drives them from one source with their edges aligned at the ports.
 
 The clock insertion delays inside the block are kept in the one table below.
-In this run the project's clock tree check fails on ``clk_core``'s insertion
-at the slow corner, which is 520.9 ps against 500 ps at the top's register
-``u_evict_merge0.out_word[97]``. The skew of ``clk_core`` passes at 85.4 ps
-(slow) and 75.3 ps (fast) against 125 ps, and the other clocks and the fast
-corner pass.
+In this run the project's clock tree check passes at both corners. The
+latest ``clk_core`` sink is ``u_bank5``'s latest flop at 499.0 ps at the slow
+corner, 1.0 ps inside the specification's 500 ps, and the skew of
+``clk_core`` is 66.8 ps (slow) and 48.1 ps (fast) against 125 ps.
 
-.. list-table:: Clock insertion (``check-clock-tree`` and the top's sign-off run in ``make signoff`` at a06280e)
+.. list-table:: Clock insertion (``check-clock-tree`` and the top's sign-off run in ``make signoff`` at 8488140)
    :header-rows: 1
    :widths: 11 9 24 16 18 22
 
@@ -212,46 +211,46 @@ corner pass.
      - port budgets count from (ps)
    * - ``clk_core``
      - slow
-     - 435.5 / 458.1 / 520.9
-     - 244.2 to 265.8
-     - 503.8
-     - 425.0
+     - 432.2 / 453.2 / 476.7
+     - 240.8 to 261.0
+     - 499.0
+     - 419.9
    * - ``clk_core``
      - fast
-     - 292.9 / 317.6 / 368.2
-     - 181.0 to 203.3
-     - 342.0
-     - 295.1
+     - 297.4 / 320.9 / 342.3
+     - 185.7 to 206.9
+     - 345.6
+     - 298.0
    * - ``clk_ctl``
      - slow
-     - 451.2 / 466.5 / 480.9
+     - 450.4 / 465.3 / 478.5
      -
      -
-     - 436.0
+     - 434.8
    * - ``clk_ctl``
      - fast
-     - 257.7 / 274.0 / 289.0
+     - 257.1 / 273.0 / 286.8
      -
      -
-     - 256.6
+     - 255.6
    * - ``clk_pt``
      - slow
-     - 163.1 / 168.9 / 179.2
+     - 160.0 / 168.1 / 179.1
      -
      -
-     - 157.2
+     - 156.3
    * - ``clk_pt``
      - fast
-     - 102.3 / 108.2 / 118.8
+     - 98.9 / 107.3 / 118.5
      -
      -
-     - 100.7
+     - 99.8
 
 The last column is the arrival at the register that the sign-off takes as the
 clock's mean, from which every port budget of its clock counts. The chip
 balances its own flops at each interface against that arrival, not against
 the clock port. Inside the block the ``clk_ctl`` registers lie on average
-8.4 ps later (slow) and 43.6 ps earlier (fast) than the top's ``clk_core``
+12.1 ps later (slow) and 47.9 ps earlier (fast) than the top's ``clk_core``
 registers.
 
 Resets
@@ -271,17 +270,17 @@ Resets
      - 4 cycles, 5.0 ns
      - the stream source (ARESETn of ``s_axis_``) and the DRAM port
        (ARESETn of ``m_axi_``)
-     - 1.25 ns (+267.2 ps)
+     - 1.25 ns (+268.6 ps)
    * - ``rst_ctl_n``
      - ``clk_ctl``
      - 2 cycles, 5.0 ns
      - the AXI4-Lite master (ARESETn of ``s_axil_``)
-     - 2.5 ns (+1,932.9 ps)
+     - 2.5 ns (+1,935.9 ps)
    * - ``rst_pt_n``
      - ``clk_pt``
      - 2 cycles, 2.0 ns
      - both pass-through neighbours (their link reset)
-     - 1.0 ns (+632.7 ps)
+     - 1.0 ns (+637.2 ps)
 
 The minimum lengths are the interface specification's, and the specification
 derives them. Each reset may be asserted alone at any time. The chip must:
@@ -297,7 +296,7 @@ with no hold check. For ``rst_pt_n`` that bound also covers the
 pass-through's valid and credit stages, which clear on the port itself at
 ``clk_pt`` edges (section Pass-through), and its slack in the table is the
 path to ``u_passthrough.valid_second``. The slacks are from the top's sign-off
-run of ``make signoff`` at a06280e. The chip's own delay from its reset source
+run of ``make signoff`` at 8488140. The chip's own delay from its reset source
 to the port comes out of the slack in the table. After ``rst_core_n`` each
 bank clears its tag array, and firmware waits for STATUS.READY before it
 writes START. A control reset alone does not stop a running replay. In test
@@ -313,7 +312,7 @@ middle of the south edge exactly two ``clk_pt`` cycles later. The credit
 returns from ``pts_credit`` to ``ptn_credit`` through two stages of its own. No
 logic of the engine touches the bus, and nothing of it crosses to another
 clock. ``check-passthrough`` found exactly two ``clk_pt`` flops on every bit in
-both directions in ``make signoff`` at a06280e (274 bits, 548 stage flops).
+both directions in ``make signoff`` at 8488140 (274 bits, 548 stage flops).
 
 Each bit runs straight down the middle channel on M3, M5 or M7, about 77 um
 from its north pin to the flops and 77 um on to its south pin. Both stages of
@@ -359,7 +358,7 @@ paths at 800 MHz with ``test_mode`` low, but not the open clock gates and the
 bypassed synchronizers of test mode, so capture should run at the shift
 frequency unless the chip's own analysis covers it.
 
-.. list-table:: Scan chains (``scan-sim-bank`` and ``scan-sim-top`` in ``make signoff`` at a06280e)
+.. list-table:: Scan chains (``scan-sim-bank`` and ``scan-sim-top`` in ``make signoff`` at 8488140)
    :header-rows: 1
    :widths: 14 22 30 34
 
@@ -392,7 +391,7 @@ The external budgets are the specification's. Each counts from the arrival
 in the last column of the clock insertion table, and each minimum is 0 ps, so
 an input may change right after that edge and an output may change right at
 it. The slacks are the worst over each group in the top's sign-off run of
-``make signoff`` at a06280e, in the functional mode, setup at the slow corner
+``make signoff`` at 8488140, in the functional mode, setup at the slow corner
 and hold at the fast corner.
 
 .. list-table::
@@ -407,52 +406,52 @@ and hold at the fast corner.
    * - ``s_axis_`` inputs
      - ``clk_core``
      - 500 ps
-     - +67.4 ps
-     - +4.4 ps
+     - +64.5 ps
+     - +4.0 ps
    * - ``s_axis_tready``
      - ``clk_core``
      - 500 ps
-     - +323.0 ps
-     - +136.6 ps
+     - +319.9 ps
+     - +135.8 ps
    * - ``m_axi_`` inputs
      - ``clk_core``
      - 550 ps
-     - +51.2 ps
-     - +14.8 ps
+     - +48.1 ps
+     - +14.4 ps
    * - ``m_axi_`` outputs
      - ``clk_core``
      - 625 ps
-     - +289.9 ps
-     - +39.5 ps
+     - +291.1 ps
+     - +41.1 ps
    * - ``s_axil_`` inputs
      - ``clk_ctl``
      - 1,125 ps
-     - +901.4 ps
-     - +10.0 ps
+     - +895.7 ps
+     - +9.6 ps
    * - ``s_axil_`` outputs and ``irq``
      - ``clk_ctl``
      - 1,125 ps
-     - +922.4 ps
-     - +61.3 ps
+     - +906.7 ps
+     - +62.5 ps
    * - ``ptn_`` inputs and ``pts_credit``
      - ``clk_pt``
      - 500 ps
-     - +252.6 ps
-     - +10.8 ps
+     - +245.1 ps
+     - +11.9 ps
    * - ``pts_`` outputs and ``ptn_credit``
      - ``clk_pt``
      - 500 ps
-     - +166.0 ps
-     - +69.4 ps
+     - +170.8 ps
+     - +71.7 ps
 
 The locked limits give no output budget for ``s_axis_tready`` and ``irq``.
 The sign-off gives them the budget of their interface, as the table shows.
 Timed flat over both levels' netlists and parasitics (``check-flat-timing``
 in the same ``make signoff``), the worst setup slack of the block is at a
-port, +34.5 ps from ``m_axi_awready`` to the write master's output clock gate
-at the slow corner, and no path has less than +4.0 ps of hold at the fast
+port, +32.1 ps from ``m_axi_awready`` to the write master's output clock gate
+at the slow corner, and no path has less than +3.7 ps of hold at the fast
 corner. The chip's timing of ``m_axi_awready`` should allow for the flat
-figure, and its hold margin on the ``s_axis_`` bus for the +4.4 ps in the
+figure, and its hold margin on the ``s_axis_`` bus for the +4.0 ps in the
 table.
 
 AXI4 write master
@@ -501,8 +500,8 @@ the views fails on an abstract that leaves any strip of M1 to M6 open.
 An earlier abstract blocked only the bank's core area and left a ring of
 1.08 um open on M1 to M6 inside the outline, where the top's router of the
 fifth layout pass shorted a net to a bank's VDD. The tops of make signoff at
-83b6ef8, c20e8d4 and a06280e are built on the present abstract, and each
-ended its ECO with no router violation.
+83b6ef8, c20e8d4, a06280e and 8488140 are built on the present abstract,
+and each ended its ECO with no router violation.
 
 Estimates
 ---------
@@ -519,13 +518,13 @@ corner. These figures rest on that model and are estimates:
   slow corner and 34.1 to 59.1 ps at the fast corner, and no SRAM input is
   behind a hold buffer), and with it the bank's 730 hold buffers, its
   routed utilization of 51.8 % and its clock insertion of 238.0 ps (all in
-  make signoff at a06280e).
+  make signoff at 8488140, whose bank is that of a06280e, kept by content).
 
 The SRAM power is the specification's 1.5 mW per SRAM at one access per
 cycle, so these rest on it and are estimates as well:
 
-- the bank's 29.96 mW and the top's 252.07 mW at the workload (``make
-  signoff`` at a06280e),
+- the bank's 29.96 mW and the top's 252.10 mW at the workload (``make
+  signoff`` at 8488140),
 - every static drop in section Power, at both levels and summed.
 
 With a characterized memory the bank's timing at every corner, its hold

@@ -370,8 +370,14 @@ the hold itself.
 Core clock trunk
 """"""""""""""""
 
-``clk_core`` enters at the middle of the south edge and runs to the centre
-of the spine, where it drives one buffer. That buffer is a member of the
+``clk_core`` enters at the middle of the south edge, where it drives one
+buffer of the trunk's kind, and that buffer drives the 90 um to the centre
+of the spine, where it drives one buffer. Without the port's buffer the
+port's driving cell in the constraints (a BUFx4 at RVT) drove that wire
+itself, and the clock reached the centre buffer 44.9 ps after its edge with
+106.3 ps of slew (make signoff at a06280e); with it, 47.0 ps after the edge
+with 53.6 ps of slew, and the centre buffer's output came 4.4 ps earlier
+(make signoff at 8488140). That buffer is a member of the
 pass-through fence's group and stands at the fence's centre. It drives both
 halves: 100 um east or west to a repeater, and another 100 um to a driver
 for each bank column. Outside the fence's group, one centre buffer placed at
@@ -421,9 +427,13 @@ to 486.8 ps. Routed, the pins came at 235.4 to 257.0 ps and the latest
 bank flop at 495.0 ps, because the trunk's west half still changes between
 M5 and M6 (make signoff at 358c3d0, before the top's ECO). On the RTL with
 the dispatch and pass-through mends the placement moved, and the final top
-of make signoff at a06280e has the pins at 244.2 to 265.8 ps, the latest
+of make signoff at a06280e had the pins at 244.2 to 265.8 ps, the latest
 bank flop at 503.8 ps and the top's registers up to 520.9 ps, over the
-limit.
+limit. With the port's buffer and the far-sink buffers behind clock gates
+hung anew (below), the routed top of make signoff at 8488140 has the pins at
+240.8 to 261.0 ps and the latest bank flop at 499.0 ps, 1.0 ps inside the
+limit; the west half's column nets still take 31.5 ps of wire to their
+taps against 21.2 ps on the east.
 
 Below a register tap the tree builder hangs a small group of registers that
 stands apart on the nearest branch of its tree, however far. The tree stage
@@ -440,7 +450,15 @@ ends more than half a step from the target. Fed over the tree's long wire instea
 buffers held every top register after 496 ps in the routed top of commit
 83b6ef8, the latest at 533.4 ps: 138.6 um of wire took 47.0 ps and left a
 slew at which the far-sink buffer took 49.5 ps. A far-sink buffer behind a
-clock gate stays on the gate's tree.
+clock gate stays on the gate's tree, whose edges it must keep, but the tree
+stage hangs it on the net of that tree, from its leaf net up to the gate's
+output, where the mean of its registers comes nearest the mean of the
+gate's other registers. Left on its leaf net, ``clk_split_1`` put its one
+register of ``u_evict_merge0.u_out_gate`` 59.8 ps after the gate's others
+and at 520.9 ps, the top's latest (make signoff at a06280e). One level up,
+the tree stage's estimate puts it 6.0 ps before them, with 77.8 ps of slew
+at the buffer's input, where the Liberty limit holds and not the clock pin
+limit.
 
 Hold repair
 """""""""""

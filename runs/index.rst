@@ -81,4 +81,12 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-27  jre_bank (a06280e)     sign-off run     +129.6      0         +7.2      0         0      14,522 cells, PASS          make signoff, RTL mends
 2026-12-27  jre_bank (98ca6c1)     release run      +129.6      0         +7.2      0         0      PASS, 29 passed             make signoff, RTL mends
 2026-12-27  jre_top (a06280e)      sign-off run     +43.5       0         +4.4      0         0      26,858 cells, PASS          make signoff, RTL mends
+2026-12-27  jre_top (ab2afb0)      global route                                                      stopped, GRT-0228           make signoff at 8488140
+2026-12-27  jre_top, wide trunk    ECO route                                                  568    16 nets, stopped in pass 1  make signoff at 8488140
+2026-12-27  jre_top (8488140)      clock tree       +4.0 cts              +9.9                       2,842 hold buffers          make signoff at 8488140
+2026-12-27  jre_top (8488140)      global route     +0.3 grt              +9.4      0                3 hold buffers              make signoff at 8488140
+2026-12-27  jre_top (8488140)      detailed route                                   0         0      35 min, 26.8 GB             make signoff at 8488140
+2026-12-27  jre_top (8488140)      ECO hold round                         +0.9                0      19 hold buffers, 39 nets    make signoff at 8488140
+2026-12-27  jre_bank (8488140)     sign-off run     +129.6      0         +7.2      0         0      14,522 cells, PASS          make signoff at 8488140
+2026-12-27  jre_top (8488140)      sign-off run     +48.1       0         +4.0      0         0      26,946 cells, PASS          make signoff at 8488140
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================
