@@ -15,6 +15,15 @@ $(info $(shell mkdir -p $(BUILD) && python3 scripts/keep_mtimes.py $(BUILD)/mtim
 endif
 endif
 
+# CHECKOUT PATH
+# The kit settings that the hand-off and the own checks print name files by
+# absolute path, under this checkout. A build folder that served a checkout
+# at another path keeps them by content, so they depend on this file, which
+# changes only when the checkout's path does. (The top's flow settings,
+# whose change would rebuild its stages, do not.)
+ROOT_STAMP := $(BUILD)/checkout_path.txt
+$(shell mkdir -p $(BUILD) && { echo '$(CURDIR)' | cmp -s - $(ROOT_STAMP) || echo '$(CURDIR)' > $(ROOT_STAMP); })
+
 help:
 	@grep -hE '^[a-z][a-z0-9_-]*:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/' | sort
 

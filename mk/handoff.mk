@@ -53,7 +53,7 @@ HANDOFF_TOP_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9
 # KIT SETTINGS
 # The bank's own flow settings give the kit's LEF and Liberty of every
 # corner. The top uses the same cells.
-$(HANDOFF_WORK)/settings.sh: $(BANK_CONFIG) | $(PLATFORM_STAMP)
+$(HANDOFF_WORK)/settings.sh: $(BANK_CONFIG) $(ROOT_STAMP) | $(PLATFORM_STAMP)
 	mkdir -p $(dir $@)
 	$(BANK_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-SLOW_LIB_FILES print-FAST_LIB_FILES \
 	  print-TC_NLDM_LIB_FILES | sed -n "s/^\([A-Z_]*\): \(.*\)$$/\1='\2'/p" > $@.new

@@ -31,7 +31,7 @@ own-checks-bad: ## the bad case of every project check of the layout, each expec
 # FLOW SETTINGS
 # Kit files, corners and extraction rules as each level's flow uses them.
 # The top's are those of its run on the routed bank's views.
-$(OWN_WORK)/settings_jre_bank.sh: $(BANK_CONFIG) | $(PLATFORM_STAMP)
+$(OWN_WORK)/settings_jre_bank.sh: $(BANK_CONFIG) $(ROOT_STAMP) | $(PLATFORM_STAMP)
 	mkdir -p $(dir $@)
 	$(BANK_ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-SET_RC_TCL print-RCX_RULES \
 	  | sed -n "s/^\([A-Z_]*\): \(.*\)$$/\1='\2'/p" > $@.new
@@ -39,7 +39,7 @@ $(OWN_WORK)/settings_jre_bank.sh: $(BANK_CONFIG) | $(PLATFORM_STAMP)
 	mv $@.new $@
 
 $(OWN_WORK)/settings_jre_top.sh: TOP_BANK = routed
-$(OWN_WORK)/settings_jre_top.sh: $(TOP_CONFIG) | $(PLATFORM_STAMP)
+$(OWN_WORK)/settings_jre_top.sh: $(TOP_CONFIG) $(ROOT_STAMP) | $(PLATFORM_STAMP)
 	mkdir -p $(dir $@)
 	$(TOP_ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-SET_RC_TCL print-RCX_RULES \
 	  | sed -n "s/^\([A-Z_]*\): \(.*\)$$/\1='\2'/p" > $@.new
