@@ -89,4 +89,6 @@ date        level                  stage reached    WNS (ps)    TNS (ps)  hold  
 2026-12-27  jre_top (8488140)      ECO hold round                         +0.9                0      19 hold buffers, 39 nets    make signoff at 8488140
 2026-12-27  jre_bank (8488140)     sign-off run     +129.6      0         +7.2      0         0      14,522 cells, PASS          make signoff at 8488140
 2026-12-27  jre_top (8488140)      sign-off run     +48.1       0         +4.0      0         0      26,946 cells, PASS          make signoff at 8488140
+2026-12-27  jre_bank (a128906)     release run      +129.6      0         +7.2      0         0      PASS, 29 passed             make signoff at 8488140
+2026-12-27  jre_top (a128906)      release run      +48.1       0         +4.0      0         0      PASS, 30 passed             make signoff at 8488140
 ==========  =====================  ===============  ==========  ========  ========  ========  =====  ==========================  ===================================
