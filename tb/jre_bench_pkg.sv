@@ -163,7 +163,10 @@ package jre_bench_pkg;
   // Random LPN below 2^width whose line falls in the given bank
   function automatic logic [31:0] random_lpn_in_bank(int bank, int width);
     logic [31:0] lpn;
-    lpn = random32() & ((32'd1 << width) - 1);
+    lpn = random32();
+    if (width < 32) begin
+      lpn &= (32'd1 << width) - 1;
+    end
     lpn[4:2] = lpn[15:13] ^ bank[2:0];
     return lpn;
   endfunction

@@ -2013,14 +2013,16 @@ module jre_tb;
     logic [31:0] lines [$];
     watchdog_ns = 300000.0;
 
-    // Bank 0's cache full of dirty lines
+    // Bank 0's cache full of dirty lines, on LPNs of all 32 bits, so that
+    // every line bit of every coalescing entry carries a one in some
+    // eviction (the other runs keep to 22 bits)
     new_context(1);
     send_snapshot();
     for (int number = 0; number < 2; number++) begin
       page = journal_page();
       for (int slot = 0; slot < PAGE_SLOTS; slot++) begin
         logic [31:0] lpn;
-        lpn = random_lpn_in_bank(0, 22);
+        lpn = random_lpn_in_bank(0, 32);
         page.add_record(lpn, random_ppa());
         lines.push_back(lpn);
       end
