@@ -194,6 +194,23 @@ clock-to-output 465.9, 355.7 and 293.4 ps at the smallest load).
 withdrawn shape), and ``make check-withdrawn`` read the 16 hand-off views
 and found the shape in none.
 
+After the release: the bank's mutant survivor 27
+------------------------------------------------
+
+Every bench run drew its LPNs below 2^22 (``random_lpn_in_bank`` with a
+width of 20 or 22), so no line bit from 20 up carried a one, and the bank's
+survivor 27 (``u_buffer.g_entry[13].line[22]`` stuck at 0) could not be
+caught. In fd82be6 the first part of the ``single_bank`` run draws bank 0's
+LPNs from all 32 bits, with one draw each as before. With that entry's bit
+stuck at 0 in the RTL of every bank, ``single_bank`` fails::
+
+    BENCH FAIL: 24050.625 ns single_bank: write outside the lines sent: LPN 04821341 holds ed4a2c2f
+
+and the testbench before fd82be6 passes on the same RTL. ``make bench`` on
+fd82be6 gave the same figures as before (1980, 794 and 7), and
+``signoff run signoff/jre_bank.toml --only bench,mutants`` on it passed
+both (bench 14 of 14 items, mutants 2 of 2) with survivors 94 and 95.
+
 Not run or not read
 -------------------
 

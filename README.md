@@ -79,8 +79,12 @@ and every own check passes. Release 1.0 (c20e8d4) was not signed off and is
 superseded.
 
 Commits after 8488140 change documents, the sign-off record, the pending
-list and the hand-off's and own checks' kit settings (2cc48bd), none of
-them an input of a layout stage.
+list, the hand-off's and own checks' kit settings (2cc48bd) and, after the
+release, the testbench's `single_bank` run (fd82be6), none of them an input
+of a layout stage. On fd82be6 the bank's bench and mutants checks were run
+again (bench 14 of 14, mutants passed, survivors 94 and 95), and CI runs
+the top's bench, mutants and coverage; the release's sign-off runs used the
+testbench before it.
 
 The pending list is signoff/pending, now empty; the runs are in
 runs/index.rst.
@@ -142,11 +146,19 @@ fakeram_256x128 view (`make platform`).
 - Mutant survivors: at the top 18, 20 and 95 stay out of reach with the
   stimulus that the specification allows (runs record of the test-mode
   windows over the coalescing buffers); survivor 16 of a06280e is caught by
-  the `latency` run since 23629ab. The bank's mutant check leaves 27
-  (`u_buffer.g_entry[13].line[22]` stuck at 0), 94 (`dsp_page_end_q` stuck
-  at 0 in `u_stage.empty`) and 95 (`u_buffer.ev_ready` stuck at 0 in
-  `u_buffer.load`), as at a06280e, with no better test written for them
-  yet. The sign-off command's mutants check passes at both levels.
+  the `latency` run since 23629ab. The bank's mutant check left 27
+  (`u_buffer.g_entry[13].line[22]` stuck at 0), 94 and 95 in make signoff
+  at 8488140. Every run drew LPNs below 2^22, so no line bit from 20 up
+  carried a one; the `single_bank` run now fills bank 0's cache with LPNs
+  of all 32 bits (fd82be6, after the release), and the bank's bench and
+  mutants checks run again on it catch 27. Survivors 94 (`dsp_page_end_q`
+  stuck at 0 in `u_stage.empty`) and 95 (`u_buffer.ev_ready` stuck at 0 in
+  `u_buffer.load`) have no better test yet. From the RTL, 95 puts a
+  one-cycle gap after each eviction that the buffer issues, which changes
+  no value that the bench reads, and no specified figure bounds the rate of
+  a bank's evictions; 94 makes the bank report idle in a cycle in which a
+  page end reaches its staging. Neither was tried further. The sign-off
+  command's mutants check passes at both levels.
 - Top hold buffers: 2,864, 10.6 % of the top's cells (tree stage 2,842,
   global route 3, ECO 19), not a few percent.
 - From the readings of the clocking plan (design review rows C-10 to
