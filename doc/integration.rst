@@ -564,8 +564,8 @@ Building the views
 
 ``make handoff`` writes the views to ``build/handoff`` and reads them back
 (``make handoff-check``). They come from the routed ECO databases of both
-levels, which are the best routed databases but are not signed off at the
-top. ``MANIFEST.txt`` names those databases with their SHA-256, the commit
+levels, which are signed off in Release 2.0 (``make signoff`` at 8488140,
+views written at 2cc48bd). ``MANIFEST.txt`` names those databases with their SHA-256, the commit
 and the files that differed from it, each level's last sign-off verdict with
 whether that run judged the same database, and the size and SHA-256 of every
 view. ``HANDOFF_BANK_RESULTS`` and ``HANDOFF_TOP_RESULTS``, or the variables
